@@ -1,0 +1,368 @@
+Luquillo-FBC specification
+==========================
+
+Luquillo-FBC is the frame-buffer codec of an AMOLED display driver. It
+compresses each line of a subpixel-rendered RGBG frame 2:1 into the chip's
+frame memory and expands it again at scan-out, staying on the RGBG lattice.
+It is one flat block in IHP SG13G2 on a 134.4 MHz codec clock, with about
+31,000 standard cells and twelve two-port 256x32 SRAMs.
+
+Three encoders and three decoders each code one 360-pixel segment of the
+1080-pixel line. The renderer feeds the encoders through the distributor,
+the encoders write fixed-size records through the frame-memory merge, the
+split reads them back for the decoders, and the collector forms the panel
+beats. An AHB-Lite register bank on the 50 MHz fabric clock configures the
+codec and reports its status.
+
+Line format
+-----------
+
+* A line has 1080 pixels in three segments of 360 (segment ``s`` holds
+  pixels ``360s`` to ``360s+359``). A pixel carries a 10-bit G and a 10-bit
+  R or B sample.
+* R and B alternate along a row and the pattern moves by one pixel on every
+  other row. The same-colour neighbours of an R/B sample are therefore at
+  ``x-2`` on its own row and at ``x-1`` and ``x+1`` on the row above. G is
+  present at every pixel. Its left neighbour is ``x-1`` and its diagonals
+  are ``x-1`` and ``x+1`` on the row above.
+* The coder never needs to know whether an R/B sample is R or B. Each
+  segment is coded as two planes, the G plane and the R/B plane, each a
+  sequence of 360 samples a line.
+* A renderer or panel beat carries pixel ``x`` of all three segments:
+  bits [19:0] segment 0, [39:20] segment 1, [59:40] segment 2. Within a
+  pixel, [9:0] is G and [19:10] is R/B. A line is 360 beats, pixel 0 first.
+* A frame has ``LINE_COUNT`` lines (1 to 2,500). The first beat of a frame
+  carries sof.
+
+Prediction
+----------
+
+In this section ``x`` is the position in the segment (0 to 359), ``L`` is
+the left candidate on the current line and ``U(i)`` is sample ``i`` of the
+same plane on the line above, as reconstructed. The plane spacing ``d`` is
+1 for G and 2 for R/B.
+
+=========  ===================  ===================
+name       G plane              R/B plane
+=========  ===================  ===================
+L          recon(x-1), this     recon(x-2), this
+           line                 line
+ULL        U(x-2)               U(x-3)
+UL         U(x-1)               U(x-1)
+UR         U(x+1)               U(x+1)
+URR        U(x+2)               U(x+3)
+=========  ===================  ===================
+
+The gradients along the line above are
+
+* ``gl = |UL - ULL|`` (left of the sample),
+* ``gc = |UR - UL|`` (across the sample),
+* ``gr = |URR - UR|`` (right of the sample),
+
+and the prediction ``p`` is chosen in this order:
+
+1. ``L`` if ``gc <= gl`` and ``gc <= gr`` (the line above is smooth across
+   the sample),
+2. else ``UL`` if ``gl <= gr``,
+3. else ``UR``.
+
+The choice and the diagonal candidate use only the line above, so they are
+computed a cycle ahead. Inside the loop only a 2:1 multiplexer remains,
+between the reconstruction just made (``L``) and the precomputed diagonal.
+
+Substitutes
+~~~~~~~~~~~
+
+Every position outside the segment reads as the fixed value 512. This
+covers:
+
+* ``L`` of G pixel 0, and ``L`` of R/B pixels 0 and 1,
+* ``U(i)`` for ``i`` below 0 (G: ``-2`` and ``-1``; R/B: ``-3`` to ``-1``),
+* ``U(i)`` for ``i`` above 359 (G: 360 and 361; R/B: 360 to 362),
+* every ``U(i)`` on line 0 of a frame.
+
+Segments never read each other's samples. The left registers are loaded
+with 512 at the start of every line in both directions, so that nothing is
+carried over from an earlier line or frame.
+
+Quantization and reconstruction
+-------------------------------
+
+A group is four consecutive pixels (``4g`` to ``4g+3``), so a segment line
+has 90 groups. Each group has one step ``2^k``, ``k`` from 0 to 9, shared
+by its G and R/B samples. For a sample value ``v`` and prediction ``p``:
+
+* residual ``r = v - p`` (-1023 to 1023),
+* rounding offset ``h = 2^(k-1)`` for ``k > 0``, 0 for ``k = 0``,
+* coded value ``q = (r + h) >>> k`` (arithmetic shift, rounds toward minus
+  infinity),
+* reconstruction ``recon = clamp(p + q * 2^k, 0, 1023)``.
+
+The encoder forms ``p + ((r + h) & ~(2^k - 1))``, which is the same value
+without a shifter in the loop. ``r + h`` spans -1023 to 1279 and the sum
+before the clamp spans -511 to 1279, so the subtract, the mask, the add and
+the clamp use 12-bit two's complement in both directions. The decoder forms
+``p + (q << k)`` and clamps. Encoder and decoder share the reconstruction
+module, so both produce the same reconstruction bit for bit.
+
+Group code
+----------
+
+A group is coded as a 12-bit header followed by eight residuals:
+
+==========  =====  ====================================================
+field       bits   meaning
+==========  =====  ====================================================
+k           4      quantizer step exponent, 0 to 9
+wg          4      width of each G residual, 0 to 11
+wr          4      width of each R/B residual, 0 to 11
+qg[0..3]    4 wg   G residuals of pixels 4g to 4g+3, two's complement
+qr[0..3]    4 wr   R/B residuals of the same pixels, two's complement
+==========  =====  ====================================================
+
+A width is the smallest ``w`` for which every residual of that plane in the
+group lies in ``-2^(w-1)`` to ``2^(w-1)-1``. A width of 0 means that all
+four residuals are zero and no bits follow for that plane.
+
+Fields are written least significant bit first into a bit stream, in the
+order of the table. The group size is ``12 + 4 wg + 4 wr`` bits. Its worst
+case for a step, ``W(k)``, follows from ``r`` in -1023 to 1023:
+
+====  ===============  =========  ========
+k     q range          width      W(k)
+====  ===============  =========  ========
+0     -1023 .. 1023    11         100
+1     -511 .. 512      11         100
+2     -256 .. 256      10         92
+3     -128 .. 128      9          84
+4     -64 .. 64        8          76
+5     -32 .. 32        7          68
+6     -16 .. 16        6          60
+7     -8 .. 8          5          52
+8     -4 .. 4          4          44
+9     -2 .. 2          3          36
+====  ===============  =========  ========
+
+Record
+------
+
+A segment line is coded into a record of at most 3,600 bits (10 bits a
+pixel). Groups follow each other in the stream with no gaps, group 0
+first. The stream is padded with zeros to 3,712 bits, which is 116 words of
+32 bits and 29 words of 128 bits. Stream bit ``i`` is bit ``i mod 32`` of
+32-bit word ``i / 32`` and bit ``i mod 128`` of 128-bit word ``i / 128``,
+so 128-bit word ``n`` is ``{w[4n+3], w[4n+2], w[4n+1], w[4n]}`` of the
+32-bit words.
+
+Rate control
+------------
+
+Group ``g+1``'s step is chosen while group ``g`` is coded. At that time the
+used total ``T`` covers the actual sizes of groups 0 to ``g-2``, and groups
+``g-1`` and ``g`` are counted at ``W`` of their chosen steps. The step of
+group ``j = g+1`` is the smallest ``k`` for which
+
+    ``T + W(k[j-2]) + W(k[j-1]) + W(k) + 36 (89 - j) <= 3600``
+
+with terms for groups below 0 left out. ``k = 9`` always fits, by induction
+on the same inequality, so every record ends within 3,600 bits. Groups 0
+and 1 take ``k = 0``. The decoder reads ``k`` from each header and has no
+copy of the rate control.
+
+Group ``g-2``'s size is known by the cycle in which group ``g``'s first
+pixel enters the loop, and group ``g+1``'s step must be registered before
+its first pixel enters the loop, four cycles later at full rate. The
+decision therefore has several cycles and stays outside the loop.
+
+Decoding a record the encoder did not write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After power-up or a codec reset the frame memory may hold anything. The
+decoder never reads beyond bit 3,600 of a record. Once a group's header or
+residuals would extend beyond that bit, that group and every later group of
+the segment line are decoded with all residuals 0 (the reconstruction is
+the prediction). A ``k`` field above 9 is used as 9 and a width field above
+11 consumes its bits but the residual is taken from its low 11 bits. Every
+record is consumed whole (116 words), so the next line starts aligned. The
+pixel values are then not specified, but the decoder never stalls.
+
+Frame memory
+------------
+
+* Word address of 128-bit word ``n`` (0 to 28) of segment ``s`` of line
+  ``y`` is ``(FM_BASE + 87y + 29s + n) mod 2^18``. A line is 87 words and a
+  2,500-line frame 217,500 words. A base above 44,644 wraps around the top
+  of the address space, which the frame memory must then hold.
+* Both request channels are valid/ready. Reads return in request order, one
+  word in each cycle in which ``fm_rd_data_valid`` is high, 1 to 16 cycles
+  after the request's transfer, with no backpressure. A read accepted after
+  a write of the same word returns the written data.
+* The split never has more reads outstanding than it has buffer space for
+  (four 128-bit words per decoder).
+
+Frame sequencing
+----------------
+
+There is one frame region. Decoder frames run back to back, each showing
+what the region holds. An encoder frame overwrites the region line by line
+while the current decoder frame still reads it, and the next decoder frame
+shows the new frame. Two rules keep every decoder frame to one encoder
+frame:
+
+* **Write after read.** An encoder frame that starts while decoder frame
+  ``D`` is in progress accepts the renderer beats of line ``y`` only after
+  ``D`` has received all 87 words of its line ``y`` (or ``D`` has ended).
+* **Read after write.** The decoder frame that follows an encoder frame
+  requests line ``y`` only after all 87 words of line ``y`` of that encoder
+  frame have been accepted on the write channel (or the encoder frame has
+  ended).
+
+The rules give the following sequence:
+
+* After a codec reset the region holds no frame and no decoder frame runs.
+  The first encoder frame starts a decoder frame in the same cycle, which
+  follows it by the read-after-write rule.
+* An encoder frame starts when a beat with ``rnd_sof`` is accepted while no
+  encoder frame is in progress and ``ENABLE`` is 1. It ends when its
+  ``LINE_COUNT`` x 360th beat is accepted.
+* Once the region holds a frame, a decoder frame starts when the previous
+  one has requested its last word and ``ENABLE`` is 1. It uses the line
+  count of the encoder frame that wrote the region.
+* Outside an encoder frame, beats without ``rnd_sof`` are accepted and
+  discarded (counted in ``DROP_COUNT``), so a renderer that was cut off by
+  a codec reset recovers at its next sof. Inside a frame, ``rnd_sof`` on any
+  beat but the first is ignored and sets ``SOF_ERROR``.
+* Each line for which either rule held its side is counted in
+  ``WAIT_COUNT``.
+
+With the renderer and the panel at the same line rate the encoder trails
+the decoder within a frame and leads it in the next, so neither side loses
+a line at the frame boundary.
+
+Line buffers
+------------
+
+Each engine has two fbc_linebuf_ram instances, one for the G plane and one
+for the R/B plane, holding the previous line's reconstruction. A 32-bit
+word holds three samples, sample ``3m + j`` in bits ``[10j+9:10j]`` of word
+``m`` (bits [31:30] are 0). A line takes 120 words. Even lines use words 0
+to 119 and odd lines words 128 to 247, so the read of the previous line
+never meets the write of the current one. Port A writes and port B reads.
+Read data is registered at the macro pins and used from that register only.
+
+Units
+-----
+
+==================  ======  ======================================================
+unit                copies  function
+==================  ======  ======================================================
+fbc_distributor     1       renderer input stage, frame and line tracking, three
+                            20-bit lanes pipelined along the encoder band
+fbc_encoder         3       line-buffer window, predictor, G loop (one cycle),
+                            R/B loop (two cycles), group builder, rate control,
+                            packer to 32-bit words
+fbc_fm_merge        1       128-bit assembly per encoder, write addresses, round
+                            robin, registered write channel
+fbc_fm_split        1       read requests on credits, return order tags, four
+                            128-bit words of buffer per decoder loaded through
+                            clock gates, 32-bit delivery, frame interlock, drop
+                            window after reset
+fbc_decoder         3       unpacker, header parse, predictor, reconstruction
+                            loops, output FIFO
+fbc_collector       1       three decoder lanes into panel beats, pipelined along
+                            the decoder band
+fbc_ctrl            1       frame sequencing, interlock, engine clock-gate
+                            enables, configuration shadow, status counters
+fbc_ahb_regs        1       AHB-Lite slave, registers, interrupt, crossings
+==================  ======  ======================================================
+
+Shared modules: fbc_predictor (gradients, choice and diagonal candidate of
+one sample) and fbc_reconstruct (``clamp(p + delta, 0, 1023)`` on 12-bit
+two's complement) are instantiated in both the encoder and the decoder.
+Wrappers: fbc_linebuf_ram (RM_IHPSG13_2P_256x32_c2_bm_bist), fbc_clock_gate
+(sg13g2_slgcp_1), fbc_sync (two-flop synchronizer) and fbc_reset_sync
+(asynchronous assertion, synchronous release).
+
+Internal interfaces
+~~~~~~~~~~~~~~~~~~~
+
+All of these run on ``codec_clk`` or an engine's gated copy of it.
+
+**Distributor to encoder** (one lane per encoder, delayed by one stage per
+engine along the band): ``pix_valid``, ``pix_data[19:0]``, ``pix_sol``
+(first pixel of a line), ``pix_sof`` (first pixel of a frame, with
+``pix_sol``). An encoder accepts a pixel in every cycle in which
+``pix_valid`` is high and cannot be stalled. The distributor sends a pixel
+only when the merge reports room for the encoder's worst case in flight
+(``ENC_DRAIN_WORDS`` 32-bit words after the last pixel sent).
+
+**Encoder to merge:** ``word_valid``, ``word_data[31:0]``, ``word_last``
+(the last word of the record, zero above the record's last bit). The
+encoder emits at most one word a cycle and at most 113 words a record. The
+merge pads each record to 29 128-bit words.
+
+**Split to decoder:** ``word_valid``, ``word_data[31:0]``, ``word_sol``
+(first word of a record), ``word_sof`` (first word of a frame), and
+``word_ready`` from the decoder. Exactly 116 words a record are delivered
+and consumed.
+
+**Decoder to collector:** ``pix_valid``, ``pix_data[19:0]``, ``pix_sof``
+(first pixel of a frame) and ``pix_ready`` from the collector. The collector
+sends a panel beat when all three lanes are valid.
+
+**Engine status to control:** each engine has ``busy`` (a line is in its
+pipeline), which control uses with the line starts to open and close the
+engine's clock gate. The gate opens at least one cycle before an engine's
+first pixel or word of a line and stays open while ``busy`` is high.
+
+Clocks, resets and modes
+------------------------
+
+=========  ==========  =======  =======  =============================
+clock      port        func     shift    domain
+=========  ==========  =======  =======  =============================
+codec_clk  codec_clk   7.44 ns  40 ns    everything but the register
+                                         bank
+hclk       hclk        20 ns    40 ns    fbc_ahb_regs
+=========  ==========  =======  =======  =============================
+
+* The clocks are asynchronous. Every crossing is in fbc_ahb_regs.
+  Configuration goes to the codec domain by a toggle handshake with held
+  data, and a status snapshot comes back the same way. Interrupt events are
+  found in the hclk domain by comparing a snapshot's frame counters with
+  the previous snapshot's.
+* ``codec_rst_n`` asserts asynchronously and releases through
+  fbc_reset_sync on ``codec_clk``. ``hresetn`` is released synchronously to
+  ``hclk`` by the system, as AMBA requires, so the register bank takes it
+  directly, with recovery and removal timed. ``test_mode`` bypasses the
+  synchronizers.
+* ``codec_rst_n`` alone clears the codec domain: frames, counters, FIFOs,
+  the region-valid flag and the outstanding reads. Register values survive
+  it. ``hresetn`` alone clears the register bank. Either reset also clears
+  both ends of every crossing (the two resets are combined and synchronized
+  into each domain for that logic), because a toggle handshake reset on one
+  side only gets out of step. Once both domains are out of reset the
+  register bank sends its whole configuration again.
+* Minimum reset length is 60 ns (three ``hclk`` cycles) for each reset,
+  which covers the two-stage release in each domain.
+* No port accepts a transfer while the logic behind it is in reset:
+  ``rnd_ready``, ``fm_wr_valid``, ``fm_rd_valid`` and ``pnl_valid`` are low
+  during a codec reset. The AHB-Lite port answers an access in the first
+  ``hclk`` cycle after ``hresetn`` rises.
+* ``fm_rd_data`` cannot be refused, so words returned during a codec reset
+  and for 18 cycles after it are dropped, and no read is requested in those
+  18 cycles.
+* Modes are func and shift. In shift, ``scan_en`` and ``test_mode`` are 1
+  and both clocks run at 25 MHz.
+* Each engine has one fbc_clock_gate opened by fbc_ctrl and closed during
+  blanking. Its test enable is ``scan_en``. The engine's SRAMs are clocked
+  from the same gate.
+
+Scan
+----
+
+Full scan with muxed-D flops in eight chains: ``scan_in[7:0]`` to
+``scan_out[7:0]``, chains 0 to 6 on ``codec_clk`` and chain 7 on ``hclk``,
+so no chain mixes clocks. Flops are swapped after the floorplan and
+stitched by location after the first global placement. The scan ports stand
+in the RTL with the outputs tied low. The SRAMs are not in the chains.
