@@ -166,8 +166,9 @@ group ``j = g+1`` is the smallest ``k`` for which
 
 with terms for groups below 0 left out. ``k = 9`` always fits, by induction
 on the same inequality, so every record ends within 3,600 bits. Groups 0
-and 1 take ``k = 0``. The decoder reads ``k`` from each header and has no
-copy of the rate control.
+and 1 take ``k = 0``. Because ``W(1) = W(0)``, the rate control never
+chooses ``k = 1``. The decoder still decodes it. The decoder reads ``k``
+from each header and has no copy of the rate control.
 
 Group ``g-2``'s size is known by the cycle in which group ``g``'s first
 pixel enters the loop, and group ``g+1``'s step must be registered before
@@ -366,3 +367,19 @@ Full scan with muxed-D flops in eight chains: ``scan_in[7:0]`` to
 so no chain mixes clocks. Flops are swapped after the floorplan and
 stitched by location after the first global placement. The scan ports stand
 in the RTL with the outputs tied low. The SRAMs are not in the chains.
+
+Reference model
+---------------
+
+The bit-exact model is model/fbc_model.py (Python 3, standard library only)
+and ``python3 model/test_model.py`` checks it. model/make_cases.py writes
+the testbench cases to tests/cases/ from fixed seeds. A case is a 16-line
+frame as renderer beats (.pix.hex), panel beats (.out.hex), frame-memory
+words from FM_BASE (.rec.hex) and record sizes in bits (.bits.hex).
+
+* workload, frame_a, frame_z: natural pictures, the last two for frame changes
+* noise: full-range noise in every pixel, rate control at its limit
+* burst: 62 flat then 28 noise groups a segment line, the densest read burst
+* steps: full-scale steps in both planes at every step the encoder chooses
+* flat: constant 512, the smallest records
+* ones: unwritten frame memory (.rec.hex only), for decoder recovery
