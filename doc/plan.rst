@@ -268,14 +268,19 @@ fbc_fm_split        1       read requests on credits, return order tags, four
                             128-bit words of buffer per decoder loaded through
                             clock gates, 32-bit delivery, frame interlock, drop
                             window after reset
-fbc_decoder         3       unpacker, header parse, predictor, reconstruction
-                            loops, output FIFO
+fbc_decoder         3       record scanner, unpacker, header parse, predictor,
+                            reconstruction loops, output FIFO
 fbc_collector       1       three decoder lanes into panel beats, pipelined along
                             the decoder band
 fbc_ctrl            1       frame sequencing, interlock, engine clock-gate
                             enables, configuration shadow, status counters
 fbc_ahb_regs        1       AHB-Lite slave, registers, interrupt, crossings
 ==================  ======  ======================================================
+
+The record scanner walks the group lengths of a record as its words arrive
+and drops the padding words behind the last group at once. Without it the
+padding of a short record drains only after the line's last pixel, and a
+flat line takes about 467 cycles instead of about 380.
 
 Shared modules: fbc_predictor (gradients, choice and diagonal candidate of
 one sample) and fbc_reconstruct (``clamp(p + delta, 0, 1023)`` on 12-bit
