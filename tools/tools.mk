@@ -1,0 +1,51 @@
+# TOOLS
+SYNTH_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+IMAGE_TOOL := openroad
+EQUIV_TOOL := eqcheck
+EQUIV_WALL_S := 1200
+THREADS := 8
+
+STD_SLOW_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM_SLOW_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# synthesize OUT_DIR: the netlist, reports and stages of the RTL
+define synthesize
+	mkdir -p $(1)
+	$(SYNTH_TOOL) tools/synth.tcl $(1) $(TOP) $(FUNC_SDC) $(RTL) > $(1)/synth.log 2>&1 \
+	    || { tail -20 $(1)/synth.log; exit 1; }
+	grep -E 'FLOW-040|^cells|^area' $(1)/synth.log
+endef
+
+# layout_stage SCRIPT LOG: one stage of the layout flow
+define layout_stage
+	mkdir -p $(RESULTS) $(REPORTS)
+	RESULTS=$(RESULTS) REPORTS=$(REPORTS) NETLIST=$(NETLIST) \
+	    $(LAYOUT_TOOL) -exit $(1) > $(REPORTS)/$(2).log 2>&1 \
+	    || { grep -v PPL-0070 $(REPORTS)/$(2).log | tail -20; exit 1; }
+endef
+
+# layout_image: a picture of the placed layout, from its DEF
+define layout_image
+	RESULTS=$(RESULTS) REPORTS=$(REPORTS) QT_QPA_PLATFORM=offscreen \
+	    $(IMAGE_TOOL) -exit -no_init -no_splash flow/layout_image.tcl > $(REPORTS)/layout_image.log 2>&1 \
+	    || { tail -20 $(REPORTS)/layout_image.log; exit 1; }
+endef
+
+# equivalence NETLIST: the netlist against the RTL, with scan held off
+# The checker refuses inputs in its own folder and paths through links, so it
+# runs in the real folder with its inputs one level below.
+EQUIV_DIR = $(abspath $(shell readlink -f $(BUILD)))/equivalence
+define equivalence
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH_TOOL) ref --top $(TOP) --lib $(STD_SLOW_LIB) --lib $(SRAM_SLOW_LIB) \
+	    --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v $(RTL) > $(EQUIV_DIR)/ref.log 2>&1 \
+	    || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
+	python3 tools/drop_ports.py scan_out < $(1) > $(EQUIV_DIR)/in/net.v
+	cp -r $(BUILD)/stages $(EQUIV_DIR)/in/stages
+	sed -e 's|@TOP@|$(TOP)|g' -e 's|@STD@|$(STD_SLOW_LIB)|' -e 's|@SRAM@|$(SRAM_SLOW_LIB)|' \
+	    -e 's|@WALL@|$(EQUIV_WALL_S)|' -e 's|@THREADS@|$(THREADS)|' tools/equivalence.yaml > $(EQUIV_DIR)/job.yaml
+	cd $(EQUIV_DIR) && $(EQUIV_TOOL) --config job.yaml > equivalence.log 2>&1 \
+	    || { tail -30 equivalence.log; exit 1; }
+	tail -3 $(EQUIV_DIR)/equivalence.log
+endef
