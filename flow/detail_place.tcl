@@ -1,0 +1,20 @@
+source flow/settings.tcl
+set results $::env(RESULTS)
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $macro_lef
+foreach lib $slow_libs { read_liberty $lib }
+read_db $results/3_2_stitch.odb
+read_sdc $func_sdc
+source $platform/setRC.tcl
+set_thread_count $place_threads
+
+# LEGALIZATION
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_db $results/3_3_place.odb
+write_def $results/3_3_place.def
+write_verilog $results/3_3_place.v

@@ -1,0 +1,169 @@
+source flow/settings.tcl
+set results $::env(RESULTS)
+
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $macro_lef
+foreach lib $slow_libs { read_liberty $lib }
+read_db $results/3_1_place.odb
+read_sdc $func_sdc
+source $platform/setRC.tcl
+set_thread_count $place_threads
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+proc plain_name {object} { string map {\\ ""} [$object getName] }
+
+# CLOCK OF EACH FLOP
+# The clock pin is traced back through buffers and clock gates to its port.
+proc clock_port {net} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    foreach pin {CLK A} {
+        set input [$inst findITerm $pin]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} { return [clock_port [$input getNet]] }
+    }
+    return ""
+}
+set scan_masters [lmap {plain scan} $scan_swaps { $db findMaster $scan }]
+set domains {codec_clk {} hclk {}}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ni $scan_masters} continue
+    set port [clock_port [[$inst findITerm CLK] getNet]]
+    if {![dict exists $domains $port]} { error "[plain_name $inst] is clocked from '$port'" }
+    dict lappend domains $port $inst
+}
+
+# SYNCHRONIZERS
+# A synchronizer's first stage is followed in its chain by the stage that it
+# feeds, so that it drives no other flop and never ends a chain.
+set followers {}
+set followed {}
+foreach inst [concat {*}[dict values $domains]] {
+    set name [plain_name $inst]
+    if {![llength [lmap pattern $synchronizer_patterns { if {[string match $pattern $name]} { set pattern } else continue }]]} continue
+    set loads [lmap iterm [[[$inst findITerm Q] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D" && [[$iterm getInst] getMaster] in $scan_masters} {
+            $iterm getInst
+        } else continue
+    }]
+    if {[llength $loads] == 1 && [lindex $loads 0] ne $inst} {
+        dict set followers $inst [lindex $loads 0]
+        dict set followed [lindex $loads 0] $inst
+    }
+}
+
+# CHAIN ORDER
+# The codec flops are cut into strips of equal count from west to east, one
+# chain each. A chain runs north along the west half of its strip and back
+# south along the east half, in rows of a few um that it crosses in turn.
+proc location {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc snake {insts upward} {
+    global scan_row_height
+    set step [expr {round($scan_row_height * [[ord::get_db_block] getDbUnitsPerMicron])}]
+    set rows {}
+    foreach inst $insts {
+        lassign [location $inst] x y
+        dict lappend rows [expr {$y / $step}] [list $x $inst]
+    }
+    set order {}
+    set east 1
+    foreach row [lsort -integer [expr {$upward ? "-increasing" : "-decreasing"}] [dict keys $rows]] {
+        set sorted [lsort -integer [expr {$east ? "-increasing" : "-decreasing"}] -index 0 [dict get $rows $row]]
+        lappend order {*}[lmap item $sorted { lindex $item 1 }]
+        set east [expr {!$east}]
+    }
+    return $order
+}
+proc chain_order {insts} {
+    set by_x [lsort -integer -index 0 [lmap inst $insts { list [lindex [location $inst] 0] $inst }]]
+    set half [expr {[llength $by_x] / 2}]
+    set west [lmap item [lrange $by_x 0 [expr {$half - 1}]] { lindex $item 1 }]
+    set east [lmap item [lrange $by_x $half end] { lindex $item 1 }]
+    concat [snake $west 1] [snake $east 0]
+}
+proc strips {insts count} {
+    set by_x [lsort -integer -index 0 [lmap inst $insts { list [lindex [location $inst] 0] $inst }]]
+    set size [expr {double([llength $by_x]) / $count}]
+    set result {}
+    for {set i 0} {$i < $count} {incr i} {
+        set from [expr {round($i * $size)}]
+        set to [expr {round(($i + 1) * $size) - 1}]
+        lappend result [lmap item [lrange $by_x $from $to] { lindex $item 1 }]
+    }
+    return $result
+}
+proc leaders {insts} {
+    global followed
+    lmap inst $insts { if {[dict exists $followed $inst]} continue else { set inst } }
+}
+proc with_followers {order} {
+    global followers
+    set result {}
+    foreach inst $order {
+        lappend result $inst
+        while {[dict exists $followers $inst]} {
+            set inst [dict get $followers $inst]
+            lappend result $inst
+        }
+    }
+    return $result
+}
+set chains {}
+foreach strip [strips [leaders [dict get $domains codec_clk]] $scan_chains_codec] {
+    lappend chains [with_followers [chain_order $strip]]
+}
+lappend chains [with_followers [chain_order [leaders [dict get $domains hclk]]]]
+
+# STITCHING
+# Each flop's scan input takes the output of the one before it, the first
+# takes scan_in and the last drives scan_out. The tie cells that held the
+# scan outputs low go.
+proc output_net {inst} {
+    set q [$inst findITerm Q]
+    if {[$q getNet] eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] "[plain_name $inst]_scan"]
+        $q connect $net
+    }
+    return [$q getNet]
+}
+set index 0
+foreach chain $chains {
+    set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
+    foreach inst $chain {
+        set scan_input [$inst findITerm SCD]
+        $scan_input disconnect
+        $scan_input connect $previous
+        set previous [output_net $inst]
+    }
+    set scan_output [$block findBTerm "scan_out\[$index\]"]
+    set tied [$scan_output getNet]
+    if {$tied ne "NULL"} { $tied setDoNotTouch 0 }
+    $scan_output disconnect
+    $scan_output connect $previous
+    if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0 && [llength [$tied getITerms]] == 1} {
+        set tie [[$tied getFirstOutput] getInst]
+        $tie setDoNotTouch 0
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $tied
+    }
+    set clock [expr {$index < $scan_chains_codec ? "codec_clk" : "hclk"}]
+    set first [plain_name [lindex $chain 0]]
+    set last [plain_name [lindex $chain end]]
+    puts [format "chain %d on %-9s %5d flops, from %s to %s" $index $clock [llength $chain] $first $last]
+    incr index
+}
+
+# TEST CONTROL TREES
+# scan_en, test_mode and the resets reach thousands of pins. repair_design
+# builds their buffer trees, with the other nets over the fanout limit.
+estimate_parasitics -placement
+repair_design
+
+write_db $results/3_2_stitch.odb

@@ -1,0 +1,61 @@
+# PLATFORM
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set design luquillo_fbc
+set macro_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
+set macro_lef $kit/sg13g2_sram/lef/$macro_master.lef
+set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit/sg13g2_sram/lib/${macro_master}_slow_1p08V_125C.lib]
+set func_sdc constraints/luquillo_fbc_func.sdc
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+
+# FLOORPLAN
+set utilization 0.51                ;# cell area over the core outside the SRAMs
+set aspect_ratio 2.0                ;# core width over height
+set core_margin_x 10.08
+set core_margin_y 11.34
+set channel_min 70.0
+# The strips are packed to 70% and the bands share the rest. At 52% with the
+# base netlist a band reaches about 65% with the final revision once the tree
+# and repair are in.
+set strip_density 0.70
+set band_density 0.52
+set halo_pin_side 7.56              ;# keep-out on the SRAM edge that holds the pins
+set halo_other_side 3.78
+set tie_loads_max 8
+set region_free_rows 8               ;# one row in eight stays outside the regions
+set pin_layer_vertical Metal2
+set pin_layer_horizontal Metal3
+set pin_pitch_min 2.4
+
+# SCAN
+set scan_swaps {
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+    sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+}
+set scan_chains_codec 7
+set scan_chain_bus 7
+set synchronizer_patterns {*_sync.first_stage*}
+set scan_row_height 15.12             ;# rows that a chain crosses in turn
+
+# POWER GRID
+set rail_width 0.44
+set m5_strap_width 2.0
+set m5_strap_pitch 25.2
+set tm1_strap_width 2.2
+set tm1_strap_pitch 75.6
+set tm1_strap_offset 13.6
+
+# PLACEMENT
+set place_density 0.65
+set place_seed 1
+set place_threads 8
+set routing_layers Metal2-Metal5
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
+    sg13g2_dlygate4sd3_1 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1}
