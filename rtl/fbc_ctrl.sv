@@ -55,6 +55,26 @@ module fbc_ctrl #(
 
   localparam logic [11:0] ALL_LINES = 12'hFFF;
 
+  // LINE EVENTS
+  // The line-done pulses come from the north strip and are registered here
+  // before they reach the counts. A line then counts as written or returned a
+  // cycle later, which only delays the interlock.
+  logic write_line_done;
+  logic write_first_line;
+  logic read_line_done;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_line_done <= 1'b0;
+      write_first_line <= 1'b0;
+      read_line_done <= 1'b0;
+    end else begin
+      write_line_done <= wr_line_done;
+      write_first_line <= wr_line_done_first;
+      read_line_done <= rd_line_done;
+    end
+  end
+
   // FRAME STARTS
   logic        enc_start;
   logic        dec_start;
@@ -122,9 +142,9 @@ module fbc_ctrl #(
   always_comb begin
     write_tail_seen = write_tail;
     write_done_seen = write_done;
-    if (wr_line_done && write_tail != 12'd0) begin
+    if (write_line_done && write_tail != 12'd0) begin
       write_tail_seen = write_tail - 12'd1;
-    end else if (wr_line_done) begin
+    end else if (write_line_done) begin
       write_done_seen = write_done + 12'd1;
     end
     write_tail_next = write_tail_seen;
@@ -162,9 +182,9 @@ module fbc_ctrl #(
   always_comb begin
     read_tail_seen = read_tail;
     read_done_seen = read_done;
-    if (rd_line_done && read_tail != 12'd0) begin
+    if (read_line_done && read_tail != 12'd0) begin
       read_tail_seen = read_tail - 12'd1;
-    end else if (rd_line_done) begin
+    end else if (read_line_done) begin
       read_done_seen = read_done + 12'd1;
     end
     read_tail_next = read_tail_seen;
@@ -197,7 +217,7 @@ module fbc_ctrl #(
   logic [11:0] raw_done;
   logic        raw_advance;
 
-  assign raw_advance = wr_line_done && raw_skip == 12'd0 && raw_done != raw_lines;
+  assign raw_advance = write_line_done && raw_skip == 12'd0 && raw_done != raw_lines;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -208,14 +228,24 @@ module fbc_ctrl #(
       raw_skip <= write_tail_next;
       raw_lines <= write_lines_next;
       raw_done <= write_done_next;
-    end else if (wr_line_done && raw_skip != 12'd0) begin
+    end else if (write_line_done && raw_skip != 12'd0) begin
       raw_skip <= raw_skip - 12'd1;
     end else if (raw_advance) begin
       raw_done <= raw_done + 12'd1;
     end
   end
 
-  assign rd_line_limit = raw_done;
+  // The split's limit is raw_done a cycle late, from a register of its own,
+  // so the wire to the north strip starts at a register with no other load.
+  // The limit only grows within a decoder frame, and the split reads a new
+  // frame's first line two cycles after its start, when the copy has caught up.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_line_limit <= '0;
+    end else begin
+      rd_line_limit <= raw_done;
+    end
+  end
 
   // WRITE AFTER READ
   // A starting encoder frame waits on the decoder frame already in progress,
@@ -233,19 +263,30 @@ module fbc_ctrl #(
       war_skip <= read_tail_seen;
       war_lines <= read_lines;
       war_done <= read_done_seen;
-    end else if (rd_line_done && war_skip != 12'd0) begin
+    end else if (read_line_done && war_skip != 12'd0) begin
       war_skip <= war_skip - 12'd1;
-    end else if (rd_line_done && war_done != war_lines) begin
+    end else if (read_line_done && war_done != war_lines) begin
       war_done <= war_done + 12'd1;
     end
   end
 
-  assign enc_line_limit = (war_done == war_lines) ? ALL_LINES : war_done;
+  // The limit is registered because the distributor is across the die, so it
+  // lags the counts by a cycle. It only grows within an encoder frame, and the
+  // distributor waits out the lag at a frame start.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enc_line_limit <= ALL_LINES;
+    end else begin
+      enc_line_limit <= (war_done == war_lines) ? ALL_LINES : war_done;
+    end
+  end
 
   // READ WAITS
-  // The split is held once every line it may read has come back.
+  // The split is held once every line it may read has come back. The wait is
+  // counted a cycle later, from a register.
   logic read_held;
   logic read_held_counted;
+  logic read_wait;
 
   assign read_held = dec_active && raw_skip == 12'd0 && raw_done != raw_lines && read_tail == 12'd0 && read_done == raw_done;
 
@@ -259,11 +300,19 @@ module fbc_ctrl #(
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_wait <= 1'b0;
+    end else begin
+      read_wait <= read_held && !read_held_counted;
+    end
+  end
+
   // STATUS COUNTERS
   logic [1:0]  wait_step;
   logic [16:0] wait_sum;
 
-  assign wait_step = 2'(line_held) + 2'(read_held && !read_held_counted);
+  assign wait_step = 2'(line_held) + 2'(read_wait);
   assign wait_sum = 17'(wait_count) + 17'(wait_step);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -299,8 +348,8 @@ module fbc_ctrl #(
 
   // ASSERTIONS
   start_when_idle: assert property (@(posedge clk) disable iff (!rst_n) enc_start |-> !frame_grant);
-  write_order: assert property (@(posedge clk) disable iff (!rst_n) wr_line_done |-> write_tail != 12'd0 || write_done != write_lines);
-  write_first: assert property (@(posedge clk) disable iff (!rst_n) wr_line_done_first && write_tail == 12'd0 |-> write_done == 12'd0);
-  read_order: assert property (@(posedge clk) disable iff (!rst_n) rd_line_done |-> read_tail != 12'd0 || read_done != read_lines);
+  write_order: assert property (@(posedge clk) disable iff (!rst_n) write_line_done |-> write_tail != 12'd0 || write_done != write_lines);
+  write_first: assert property (@(posedge clk) disable iff (!rst_n) write_first_line && write_tail == 12'd0 |-> write_done == 12'd0);
+  read_order: assert property (@(posedge clk) disable iff (!rst_n) read_line_done |-> read_tail != 12'd0 || read_done != read_lines);
 
 endmodule

@@ -80,8 +80,11 @@ module fbc_distributor
   assign head_valid = push || !buffer_empty;
   assign head_sof = buffer_empty ? pin_sof : buffer_sof[read_pointer];
   assign head_data = buffer_empty ? pin_data : buffer_data[read_pointer];
-  assign store = push && !(buffer_empty && pop);
-  assign unload = pop && !buffer_empty;
+  // Every beat is written, even one that passes straight on, and both
+  // pointers move with it. The buffer's loads then wait only on the pin
+  // register and not on the send decision.
+  assign store = push;
+  assign unload = pop;
   assign count_next = count + 2'(store) - 2'(unload);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -125,18 +128,22 @@ module fbc_distributor
   logic        held_counted;
   logic        active;
   logic        first_beat;
-  logic        line_end;
+  logic        line_end;   // the beat at the head is the last of its line
+  logic        last_line;  // the line is the last of the frame
   logic        frame_last;
   logic        line_open;
+  logic        line_waits;
+  logic        limit_this_line;  // line < limit, a cycle old
+  logic        limit_next_line;  // line + 1 < limit, a cycle old
+  logic        line_stepped;
+  logic        grant_seen;
   logic        send;
   logic        discard;
 
   assign active = in_frame || frame_grant;
   assign first_beat = (line == 12'd0) && (pixel == 9'd0);
-  assign line_end = (pixel == LAST_PIXEL);
-  assign frame_last = line_end && (line == frame_lines - 12'd1);
-  assign line_open = (line < line_limit);
-  assign send = head_valid && active && line_open && (&enc_room);
+  assign frame_last = line_end && last_line;
+  assign send = head_valid && in_frame && !grant_seen && line_open && (&enc_room);
   assign discard = head_valid && !active && !(head_sof && frame_enable);
   assign frame_request = head_valid && !active && head_sof && frame_enable;
   assign pop = send || discard;
@@ -165,13 +172,52 @@ module fbc_distributor
     end
   end
 
+  // The line-end flags are registered, so the send decision only selects
+  // them. The last-line compare may lag the line count by a cycle, because a
+  // line ends 359 beats after it starts.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_end <= 1'b0;
+      last_line <= 1'b0;
+    end else begin
+      if (send) begin
+        line_end <= (pixel == LAST_PIXEL - 9'd1);
+      end
+      last_line <= (line == frame_lines - 12'd1);
+    end
+  end
+
+  // LINE LIMIT
+  // The compare with the limit is registered, for this line and for the next
+  // so that a line can follow the last without a gap. The limit reaches here
+  // a cycle late and the compare adds one more, which is safe because the
+  // limit only grows within an encoder frame. At a frame start the registers
+  // still hold the previous frame's limit, so nothing is sent in the grant
+  // cycle and the one after it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      limit_this_line <= 1'b0;
+      limit_next_line <= 1'b0;
+      line_stepped <= 1'b0;
+      grant_seen <= 1'b0;
+    end else begin
+      limit_this_line <= (line < line_limit);
+      limit_next_line <= (13'(line) + 13'd1 < 13'(line_limit));
+      line_stepped <= send && line_end;
+      grant_seen <= frame_grant;
+    end
+  end
+
+  assign line_open = line_stepped ? limit_next_line : limit_this_line;
+  assign line_waits = head_valid && in_frame && !grant_seen && !line_open;
+
   // One wait is counted for each line held by the frame interlock.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_counted <= 1'b0;
     end else if (send && line_end) begin
       held_counted <= 1'b0;
-    end else if (head_valid && active && !line_open) begin
+    end else if (line_waits) begin
       held_counted <= 1'b1;
     end
   end
@@ -187,7 +233,7 @@ module fbc_distributor
       frame_end <= send && frame_last;
       beat_dropped <= discard;
       sof_ignored <= send && head_sof && !first_beat;
-      line_held <= head_valid && active && !line_open && !held_counted;
+      line_held <= line_waits && !held_counted;
     end
   end
 
@@ -213,10 +259,12 @@ module fbc_distributor
   for (genvar lane = 0; lane < ENGINES; lane++) begin : g_lane
     logic [19:0] lane_data [lane + 1];
 
+    // The first stage takes the head in every cycle, and its valid marks the
+    // beats that were sent.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         lane_data[0] <= '0;
-      end else if (send) begin
+      end else begin
         lane_data[0] <= head_data[20*lane +: 20];
       end
     end

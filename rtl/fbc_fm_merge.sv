@@ -6,6 +6,7 @@ module fbc_fm_merge
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
+  input  logic                       test_enable,
 
   // ENCODERS
   input  logic [ENGINES-1:0]         enc_word_valid,
@@ -40,6 +41,7 @@ module fbc_fm_merge
     ) u_queue (
       .clk(clk),
       .rst_n(rst_n),
+      .test_enable(test_enable),
       .word_valid(enc_word_valid[segment]),
       .word_data(enc_word_data[segment]),
       .word_last(enc_word_last[segment]),

@@ -6,6 +6,7 @@ module fbc_fm_write_queue
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
 
   // ENCODER WORDS
   input  logic         word_valid,
@@ -72,7 +73,10 @@ module fbc_fm_write_queue
 
   // ENTRY STORAGE
   // Words are written in place, lane by lane, so the entry at the tail is
-  // also the assembly register.
+  // also the assembly register. Each 32-bit lane of an entry is clocked
+  // through its own gate, opened in the cycle that writes it, because the
+  // kit's flops have no enable and a hold multiplexer on every bit would
+  // nearly double the merge.
   logic [3:0][31:0] lanes [DEPTH];
   logic [1:0]       entry_top_lane [DEPTH];
   logic [DEPTH-1:0] entry_last;
@@ -90,15 +94,34 @@ module fbc_fm_write_queue
 
   assign entry_done = in_valid && (in_last || write_lane == 2'd3);
 
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
-      lanes[write_entry][write_lane] <= in_data;
-    end
-  end
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+      logic        lane_clk;
+      logic [31:0] word;
 
-  always_ff @(posedge clk) begin
-    if (in_valid && write_lane == 2'd0) begin
-      entry_sof[write_entry] <= in_sof;
+      fbc_clock_gate u_gate (
+        .clk(clk),
+        .enable(in_valid && write_entry == 4'(entry) && write_lane == 2'(lane)),
+        .test_enable(test_enable),
+        .gated_clk(lane_clk)
+      );
+
+      always_ff @(posedge lane_clk) begin
+        word <= in_data;
+      end
+
+      assign lanes[entry][lane] = word;
+
+      // The record's frame flag comes with its first word.
+      if (lane == 0) begin : g_first
+        logic sof;
+
+        always_ff @(posedge lane_clk) begin
+          sof <= in_sof;
+        end
+
+        assign entry_sof[entry] = sof;
+      end
     end
   end
 

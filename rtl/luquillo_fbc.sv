@@ -296,6 +296,7 @@ module luquillo_fbc
   ) u_fm_merge (
     .clk                (codec_clk),
     .rst_n              (codec_reset_n),
+    .test_enable        (scan_en),
     .enc_word_valid     (enc_word_valid),
     .enc_word_data      (enc_word_data),
     .enc_word_last      (enc_word_last),

@@ -27,6 +27,7 @@ module fm_merge_tb;
   ) dut (
     .clk(clk),
     .rst_n(rst_n),
+    .test_enable(1'b0),
     .enc_word_valid(enc_word_valid),
     .enc_word_data(enc_word_data),
     .enc_word_last(enc_word_last),

@@ -27,7 +27,7 @@ endmodule
 EOF
 
 COMMON="$RTL/fbc_pkg.sv $RTL/fbc_fifo.sv $RTL/fbc_skid_buffer.sv $RTL/fbc_round_robin.sv $RTL/fbc_line_tracker.sv"
-MERGE="$COMMON $RTL/fbc_fm_write_queue.sv $RTL/fbc_fm_merge.sv $TESTS/fm_merge_tb.sv"
+MERGE="$COMMON $BUILD/fbc_clock_gate.sv $RTL/fbc_fm_write_queue.sv $RTL/fbc_fm_merge.sv $TESTS/fm_merge_tb.sv"
 SPLIT="$COMMON $BUILD/fbc_clock_gate.sv $RTL/fbc_fm_read_buffer.sv $RTL/fbc_fm_split.sv $TESTS/fm_split_tb.sv"
 
 failures=0
