@@ -197,8 +197,20 @@ set split_east [expr {[lindex $column_x 2] - $channel / 2}]
 set engine_x [list $x0 $split_west $split_east $x1]
 foreach engine {0 1 2} {
     lassign [lrange $engine_x $engine [expr {$engine + 1}]] left right
-    add_region enc$engine $left $encoder_band_y $right [expr {$encoder_band_y + $encoder_band}] [list "g_engine\\\[$engine\\\].u_encoder.*"]
-    add_region dec$engine $left $decoder_band_y $right [expr {$decoder_band_y + $decoder_band}] [list "g_engine\\\[$engine\\\].u_decoder.*"]
+    set enc_patterns [list "g_engine\\\[$engine\\\].u_encoder.*"]
+    set dec_patterns [list "g_engine\\\[$engine\\\].u_decoder.*"]
+
+    # The distributor stands at the west end of the encoder band and the
+    # collector at the east end of the decoder band. Left outside a region
+    # the placer spread the collector over the east half of the die.
+    if {$engine == 0} {
+        lappend enc_patterns {u_distributor.*}
+    }
+    if {$engine == 2} {
+        lappend dec_patterns {u_collector.*}
+    }
+    add_region enc$engine $left $encoder_band_y $right [expr {$encoder_band_y + $encoder_band}] $enc_patterns
+    add_region dec$engine $left $decoder_band_y $right [expr {$decoder_band_y + $decoder_band}] $dec_patterns
 }
 set merge_x [expr {$x0 + $core_width * [dict get $unit_area merge] / $north_area}]
 add_region merge $x0 $north_strip_y $merge_x $y1 {u_fm_merge.*}

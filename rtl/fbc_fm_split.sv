@@ -98,12 +98,46 @@ module fbc_fm_split
   logic [ENGINES-1:0]        record_end;
   tag_t [ENGINES-1:0]        tag;
 
+  // LINE LIMIT
+  // The limit compare is registered because the limit comes from the south
+  // strip. Both the current and the next line are compared, so a line that
+  // steps at an edge is judged at once, and nothing is requested in the
+  // cycle after a frame start, while the compares still hold the old frame.
+  // A late limit is only smaller, so the rule is never broken.
+  logic [ENGINES-1:0] line_open;
+  logic [ENGINES-1:0] this_line_open;
+  logic [ENGINES-1:0] next_line_open;
+  logic [ENGINES-1:0] line_stepped;
+  logic               frame_fresh;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_fresh <= 1'b0;
+    end else begin
+      frame_fresh <= rd_frame_start;
+    end
+  end
+
   for (genvar decoder = 0; decoder < ENGINES; decoder++) begin : g_position
     localparam logic [17:0] SEGMENT_OFFSET = 18'(decoder * RECORD_BEATS);
 
     assign record_end[decoder] = (word_index[decoder] == LAST_INDEX);
-    assign eligible[decoder] = active[decoder] && credit[decoder] && line[decoder] < rd_line_limit;
+    assign eligible[decoder] = active[decoder] && credit[decoder] && line_open[decoder];
     assign active_next[decoder] = rd_frame_start || (active[decoder] && !(grant[decoder] && record_end[decoder] && line[decoder] == last_line));
+
+    assign line_open[decoder] = !frame_fresh && (line_stepped[decoder] ? next_line_open[decoder] : this_line_open[decoder]);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        this_line_open[decoder] <= 1'b0;
+        next_line_open[decoder] <= 1'b0;
+        line_stepped[decoder] <= 1'b0;
+      end else begin
+        this_line_open[decoder] <= line[decoder] < rd_line_limit;
+        next_line_open[decoder] <= (line[decoder] + 12'd1) < rd_line_limit;
+        line_stepped[decoder] <= grant[decoder] && record_end[decoder] && !rd_frame_start;
+      end
+    end
 
     assign tag[decoder].record_end = record_end[decoder];
     assign tag[decoder].sol = (word_index[decoder] == 5'd0);
@@ -249,6 +283,9 @@ module fbc_fm_split
     return_valid && settled |-> !tags_empty);
   tags_bounded: assert property (@(posedge clk) disable iff (!rst_n) |grant |-> !tags_full);
   quiet_window: assert property (@(posedge clk) disable iff (!rst_n) !settled |-> !fm_rd_valid);
+  for (genvar decoder = 0; decoder < ENGINES; decoder++) begin : g_limit_check
+    line_within_limit: assert property (@(posedge clk) disable iff (!rst_n) grant[decoder] |-> line[decoder] < rd_line_limit);
+  end
   frame_after_frame: assert property (@(posedge clk) disable iff (!rst_n) rd_frame_start |-> !(|active));
 
 endmodule
