@@ -351,6 +351,9 @@ hclk       hclk        20 ns    40 ns    fbc_ahb_regs
   register bank sends its whole configuration again.
 * Minimum reset length is 60 ns (three ``hclk`` cycles) for each reset,
   which covers the two-stage release in each domain.
+* After either reset ``rnd_ready`` stays low until the codec domain holds
+  the register bank's configuration again, so that a sof is never dropped
+  for want of ``ENABLE`` in the few cycles of the resend.
 * No port accepts a transfer while the logic behind it is in reset:
   ``rnd_ready``, ``fm_wr_valid``, ``fm_rd_valid`` and ``pnl_valid`` are low
   during a codec reset. The AHB-Lite port answers an access in the first

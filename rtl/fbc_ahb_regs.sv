@@ -18,6 +18,7 @@ module fbc_ahb_regs (
   // CODEC SIDE
   input  logic        codec_clk,
   input  logic        codec_link_rst_n,  // both resets, released on codec_clk
+  output logic        cfg_valid,
   output logic        cfg_enable,
   output logic [11:0] cfg_line_count,
   output logic [17:0] cfg_fm_base,
@@ -249,6 +250,7 @@ module fbc_ahb_regs (
     .config_request (config_request),
     .config_data    (config_data),
     .config_ack     (config_ack),
+    .cfg_valid      (cfg_valid),
     .cfg_enable     (cfg_enable),
     .cfg_line_count (cfg_line_count),
     .cfg_fm_base    (cfg_fm_base),

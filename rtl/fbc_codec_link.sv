@@ -7,6 +7,7 @@ module fbc_codec_link (
   input  logic        config_request,
   input  logic [30:0] config_data,
   output logic        config_ack,
+  output logic        cfg_valid,      // a configuration has arrived since reset
   output logic        cfg_enable,
   output logic [11:0] cfg_line_count,
   output logic [17:0] cfg_fm_base,
@@ -36,11 +37,13 @@ module fbc_codec_link (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       config_ack <= 1'b0;
+      cfg_valid <= 1'b0;
       cfg_enable <= 1'b0;
       cfg_line_count <= DEFAULT_LINE_COUNT;
       cfg_fm_base <= '0;
     end else if (config_take) begin
       config_ack <= config_request_sync;
+      cfg_valid <= 1'b1;
       cfg_enable <= config_data[30];
       cfg_line_count <= config_data[29:18];
       cfg_fm_base <= config_data[17:0];

@@ -22,6 +22,7 @@ module fbc_distributor
   input  logic [ENGINES-1:0]       enc_room,
 
   // CONTROL
+  input  logic                     input_open,     // the codec holds a configuration
   input  logic                     frame_enable,
   output logic                     frame_request,
   input  logic                     frame_grant,
@@ -112,12 +113,14 @@ module fbc_distributor
   end
 
   // Ready is taken away while a beat may still be in the pin register, so it
-  // counts that beat and one more accepted under the old ready.
+  // counts that beat and one more accepted under the old ready. It also stays
+  // low after a reset until the register bank's configuration has arrived, so
+  // that a sof is never dropped for want of ENABLE.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rnd_ready <= 1'b0;
     end else begin
-      rnd_ready <= (3'(count_next) + 3'(rnd_ready)) < 3'(DEPTH);
+      rnd_ready <= input_open && (3'(count_next) + 3'(rnd_ready)) < 3'(DEPTH);
     end
   end
 

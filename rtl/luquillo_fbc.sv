@@ -87,6 +87,7 @@ module luquillo_fbc
   );
 
   // REGISTER BANK
+  logic        cfg_valid;
   logic        cfg_enable;
   logic [11:0] cfg_line_count;
   logic [17:0] cfg_fm_base;
@@ -115,6 +116,7 @@ module luquillo_fbc
     .irq              (irq),
     .codec_clk        (codec_clk),
     .codec_link_rst_n (codec_link_reset_n),
+    .cfg_valid        (cfg_valid),
     .cfg_enable       (cfg_enable),
     .cfg_line_count   (cfg_line_count),
     .cfg_fm_base      (cfg_fm_base),
@@ -230,6 +232,7 @@ module luquillo_fbc
     .pix_sof       (pix_sof),
     .lane_load     (lane_load),
     .enc_room      (enc_room),
+    .input_open    (cfg_valid),
     .frame_enable  (cfg_enable),
     .frame_request (frame_request),
     .frame_grant   (frame_grant),

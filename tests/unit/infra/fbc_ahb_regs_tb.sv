@@ -43,6 +43,7 @@ module fbc_ahb_regs_tb;
   logic [31:0] hrdata;
   logic        irq;
   logic        cfg_enable;
+  logic        cfg_valid;
   logic [11:0] cfg_line_count;
   logic [17:0] cfg_fm_base;
   logic        enc_active = 1'b0;
@@ -70,6 +71,7 @@ module fbc_ahb_regs_tb;
     .irq              (irq),
     .codec_clk        (codec_clk),
     .codec_link_rst_n (codec_link_reset_n),
+    .cfg_valid        (cfg_valid),
     .cfg_enable       (cfg_enable),
     .cfg_line_count   (cfg_line_count),
     .cfg_fm_base      (cfg_fm_base),

@@ -64,7 +64,7 @@ module fbc_sequencing_tb;
     .rnd_data(rnd_data), .rnd_valid(rnd_valid), .rnd_sof(rnd_sof), .rnd_ready(rnd_ready),
     .pix_valid(pix_valid), .pix_data(pix_data), .pix_sol(pix_sol), .pix_sof(pix_sof),
     .lane_load(lane_load), .enc_room(enc_room),
-    .frame_enable(cfg_enable), .frame_request(frame_request), .frame_grant(frame_grant),
+    .input_open(1'b1), .frame_enable(cfg_enable), .frame_request(frame_request), .frame_grant(frame_grant),
     .frame_lines(enc_frame_lines), .line_limit(enc_line_limit),
     .frame_end(enc_frame_end), .beat_dropped(beat_dropped), .sof_ignored(sof_ignored), .line_held(line_held)
   );
