@@ -289,6 +289,37 @@ Wrappers: fbc_linebuf_ram (RM_IHPSG13_2P_256x32_c2_bm_bist), fbc_clock_gate
 (sg13g2_slgcp_1), fbc_sync (two-flop synchronizer) and fbc_reset_sync
 (asynchronous assertion, synchronous release).
 
+Size
+~~~~
+
+The plan started from about 31,000 cells. The first synthesis of the whole
+RTL (``make synth``, slow corner, every register kept for the equivalence
+checks) gives 66,501 cells, 16,722 of them registers, and 1.27 mm2 of
+standard cells beside 1.155 mm2 of SRAMs:
+
+===================  ======  ==========  ===============
+unit                 copies  cells each  plan estimate
+===================  ======  ==========  ===============
+fbc_encoder          3       5,860       4,000
+fbc_decoder          3       9,010       4,200
+fbc_fm_merge         1       9,648       2,000
+fbc_fm_split         1       5,424       2,600
+fbc_collector        1       2,799       400
+fbc_distributor      1       1,264       400
+fbc_ctrl             1       1,566       500
+fbc_ahb_regs         1       1,119       1,500
+===================  ======  ==========  ===============
+
+The estimates left out three things. The kit has no flop with an enable, so
+every held register costs a multiplexer. The merge must hold an encoder's
+drain (24 words after its last pixel) for each of the three encoders while
+the write channel is stalled, which is 27 entries of 128 bits. The decoder
+needs its record scanner, a 104-bit window and a 10-pixel output FIFO to keep
+a line within the period. ENGINES stays at 3, because a 60-bit beat feeds
+exactly three segments. The planned size is therefore about 66,000 cells;
+the limits' planned size of 62,000 stands and the size check allows 1.5
+times that.
+
 Internal interfaces
 ~~~~~~~~~~~~~~~~~~~
 
