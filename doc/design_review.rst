@@ -22,9 +22,13 @@ plan).
        line takes about 528 cycles.
      - high
      - The read latency is bounded at 16 cycles, so a buffer slot refills in
-       about 22 cycles and the four-word buffer covers the burst.
-     - ``+test=burst``, and the cell count of fbc_fm_split from synthesis (to
-       be run)
+       about 22 cycles and the four-word buffer covers most of the burst. The
+       split's unit bench shows each decoder still stalls 8 to 11 cycles in
+       the burst, while the first reads wait out the latency. The line then
+       takes 364 cycles, well inside 448, so no fifth slot is added and the
+       unit bench's no-stall check stays as a listed miss.
+     - ``+test=burst`` (line_cycles 364), tests/unit/fm burst runs, and
+       fbc_fm_split at 5,424 cells in the first synthesis
    * - DR-2
      - On a full-noise segment the step of group g+1 was chosen without
        group g-1 in the total, so the record reached 3,632 bits, and a
