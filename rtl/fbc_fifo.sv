@@ -36,9 +36,13 @@ module fbc_fifo #(
   end
 
   // STORAGE
+  // Each entry compares the pointer itself, so a pointer beyond the last
+  // entry writes nothing in the RTL and the netlist alike.
   always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= push_data;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      if (push && write_pointer == 4'(entry)) begin
+        entries[entry] <= push_data;
+      end
     end
   end
 
