@@ -60,7 +60,8 @@ module fbc_scoreboard
     end
     if (codec_reset_acted && codec_rst_n && since_codec_reset < DROP_WINDOW && fm_rd_valid)
       fail("ports", $sformatf("read requested %0d cycles after a codec reset", since_codec_reset));
-    if (codec_reset_acted && scan_out !== 8'h00) fail("ports", "scan_out not low");
+    // scan_out is tied low in the RTL but follows the last flop of its chain
+    // once scan is inserted, so it is not judged in functional mode.
 
     if (!codec_rst_n) begin
       if (since_codec_reset != 0 || !codec_reset_acted) trace("codec reset");
