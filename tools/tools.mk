@@ -25,11 +25,18 @@ define layout_stage
 	    || { grep -v PPL-0070 $(REPORTS)/$(2).log | tail -20; exit 1; }
 endef
 
-# layout_image: a picture of the placed layout, from its DEF
+# layout_image [SCRIPT LOG]: a picture of a layout from its DEF, by default
+# the placed one
 define layout_image
 	RESULTS=$(RESULTS) REPORTS=$(REPORTS) QT_QPA_PLATFORM=offscreen \
-	    $(IMAGE_TOOL) -exit -no_init -no_splash flow/layout_image.tcl > $(REPORTS)/layout_image.log 2>&1 \
-	    || { tail -20 $(REPORTS)/layout_image.log; exit 1; }
+	    $(IMAGE_TOOL) -exit -no_init -no_splash $(or $(1),flow/layout_image.tcl) > $(REPORTS)/$(or $(2),layout_image).log 2>&1 \
+	    || { tail -20 $(REPORTS)/$(or $(2),layout_image).log; exit 1; }
+endef
+
+# check_stage SCRIPT LOG: a check of the final layout, which fails on a miss
+define check_stage
+	RESULTS=$(RESULTS) REPORTS=$(REPORTS) NETLIST=$(NETLIST) \
+	    $(LAYOUT_TOOL) -exit $(1) > $(REPORTS)/$(2).log 2>&1
 endef
 
 # equivalence NETLIST: the netlist against the RTL, with scan held off
