@@ -7,11 +7,12 @@ NETLIST := $(BUILD)/synth.v
 FUNC_SDC := constraints/luquillo_fbc_func.sdc
 SHIFT_SDC := constraints/luquillo_fbc_shift.sdc
 SIGNOFF := signoff/luquillo_fbc.toml
+SIGNOFF_ARGS :=
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place check-floorplan early equivalence test ci FORCE
+.PHONY: all synth floorplan place cts route gds check-floorplan check-layout early equivalence test ci signoff FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -41,6 +42,16 @@ $(STAMPS)/scan_stitch.sum: $(RESULTS)/3_1_place.odb flow/scan_stitch.tcl flow/se
 $(STAMPS)/detail_place.sum: $(RESULTS)/3_2_stitch.odb flow/detail_place.tcl flow/settings.tcl FORCE
 	$(stamp)
 $(STAMPS)/report_place.sum: $(RESULTS)/3_3_place.odb flow/report_place.tcl flow/layout_image.tcl flow/settings.tcl $(FUNC_SDC) FORCE
+	$(stamp)
+$(STAMPS)/cts.sum: $(RESULTS)/3_3_place.odb flow/cts.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC) FORCE
+	$(stamp)
+$(STAMPS)/global_route.sum: $(RESULTS)/4_1_cts.odb flow/global_route.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC) FORCE
+	$(stamp)
+$(STAMPS)/route.sum: $(RESULTS)/5_1_grt.odb flow/route.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC) FORCE
+	$(stamp)
+$(STAMPS)/eco.sum: $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route.spef flow/eco.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC) FORCE
+	$(stamp)
+$(STAMPS)/gds.sum: $(RESULTS)/6_final.def flow/gds.py FORCE
 	$(stamp)
 
 # SYNTHESIS
@@ -78,10 +89,52 @@ $(REPORTS)/place_summary.rpt: $(STAMPS)/report_place.sum
 
 place: $(REPORTS)/place_summary.rpt
 
+# CLOCK TREE
+$(RESULTS)/4_1_cts.odb: $(STAMPS)/cts.sum
+	$(call layout_stage,flow/cts.tcl,cts)
+
+cts: $(RESULTS)/4_1_cts.odb
+
+# ROUTING AND ECO
+# The ECO stage changes the routed database only where timing or the router's
+# check still fails, and writes the final views either way.
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/global_route.sum
+	$(call layout_stage,flow/global_route.tcl,global_route)
+
+$(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route.spef &: $(STAMPS)/route.sum
+	$(call layout_stage,flow/route.tcl,route)
+
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.spef &: $(STAMPS)/eco.sum
+	$(call layout_stage,flow/eco.tcl,eco)
+
+route: $(RESULTS)/6_final.def
+
+# GDS
+$(RESULTS)/6_final.gds: $(STAMPS)/gds.sum
+	RESULTS=$(RESULTS) $(PYTHON_EXE) flow/gds.py > $(REPORTS)/gds.log 2>&1 || { tail -20 $(REPORTS)/gds.log; exit 1; }
+
+$(REPORTS)/layout_routed.png: $(RESULTS)/6_final.def flow/routed_image.tcl
+	$(call layout_image,flow/routed_image.tcl,routed_image)
+	cp $(REPORTS)/layout_routed.png doc/layout_routed.png
+
+gds: $(RESULTS)/6_final.gds $(REPORTS)/layout_routed.png
+
 # CHECKS
 check-floorplan: $(RESULTS)/3_3_place.odb
 	$(call layout_stage,flow/check_floorplan.tcl,check_floorplan)
 	cat $(REPORTS)/check_floorplan.rpt
+
+# The final layout against the targets that the sign-off command does not
+# measure: insertion delay and port-register skew, outline, utilization and
+# pin sides, and nothing on TopMetal2.
+check-layout: $(RESULTS)/6_final.def $(RESULTS)/6_final.spef $(RESULTS)/6_final.gds
+	status=0; \
+	$(call check_stage,signoff/check_clock_tree.tcl,check_clock_tree) || status=1; \
+	$(call check_stage,signoff/check_outline.tcl,check_outline) || status=1; \
+	RESULTS=$(RESULTS) $(PYTHON_EXE) signoff/check_topmetal2.py > $(REPORTS)/check_topmetal2.log 2>&1 || status=1; \
+	grep -h -E 'MISS|insertion|port registers|utilization|aspect|pins by side|TopMetal2|misses' \
+	    $(REPORTS)/check_clock_tree.log $(REPORTS)/check_outline.log $(REPORTS)/check_topmetal2.log | head -40; \
+	exit $$status
 
 early: $(RESULTS)/3_3_place.def
 	signoff run $(SIGNOFF) --early $(RESULTS)/3_3_place.def
@@ -94,8 +147,22 @@ test:
 	python3 model/test_model.py
 	bash tb/run.sh
 
+# SIGN-OFF
+# Everything from synthesis to the GDS is rebuilt as needed, then the sign-off
+# command and the layout checks run, the clock check on the sign-off's own
+# slow-corner parasitics. Both run to the end, and the target fails if either
+# does. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+signoff: $(RESULTS)/6_final.gds $(REPORTS)/layout_routed.png
+	status=0; \
+	signoff run $(SIGNOFF) -D build=$(BUILD) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 || status=1; \
+	tail -40 $(BUILD)/signoff.log; \
+	cp build/signoff/$(TOP)/report.json $(BUILD)/signoff_report.json || status=1; \
+	CHECK_SPEF=build/signoff/$(TOP)/parasitics/slow_1p08V_125C.spef $(MAKE) check-layout BUILD=$(BUILD) || status=1; \
+	exit $$status
+
 ci:
-	signoff run $(SIGNOFF) --only lock,design,bench
+	$(MAKE) test
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j 8
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) early

@@ -8,7 +8,11 @@ set cell_lef $platform/lef/sg13g2_stdcell.lef
 set macro_lef $kit/sg13g2_sram/lef/$macro_master.lef
 set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $kit/sg13g2_sram/lib/${macro_master}_slow_1p08V_125C.lib]
+set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit/sg13g2_sram/lib/${macro_master}_fast_1p32V_m55C.lib]
+set rcx_rules $platform/rcx_patterns.rules
 set func_sdc constraints/luquillo_fbc_func.sdc
+set shift_sdc constraints/luquillo_fbc_shift.sdc
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
@@ -59,3 +63,33 @@ set place_threads 8
 set routing_layers Metal2-Metal5
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
     sg13g2_dlygate4sd3_1 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1}
+
+# CLOCK TREE
+set clock_gate_cell sg13g2_slgcp_1
+set engine_gate_pattern {g_engine*_gate.u_cell}
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_trunk_buffer sg13g2_buf_16
+set clock_tap_buffer sg13g2_buf_8
+set clock_pad_buffer sg13g2_buf_2
+set clock_cluster_size 8              ;# the kit's fanout limit holds on clock nets too
+set clock_trunk_layers Metal4-Metal5
+set clock_pad_delay 0.1                ;# first guess for one padding buffer, refined per branch
+set sram_clock_lead 0.5               ;# SRAM clock pins ahead of their engine's registers
+set sram_clock_buffer sg13g2_buf_8
+# The flow's extraction reads setup about 0.25 ns better than the sign-off's
+# maximum RC at the slow corner, so repairs keep that much in hand.
+set setup_margin 0.3
+set hold_margin 0.1                   ;# the SRAM inputs need it at the slow corner
+set eco_hold_margin 0.05
+set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set hold_buffers {sg13g2_buf_1 sg13g2_buf_2}  ;# what hold repair also takes
+set port_buffer sg13g2_buf_4
+
+# ROUTING
+# Metal2 and Metal3 keep most of their capacity for the detailed router's
+# pin access, which halves its run time on this kit.
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_seed 1

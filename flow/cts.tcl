@@ -1,0 +1,403 @@
+source flow/settings.tcl
+set results $::env(RESULTS)
+set reports $::env(REPORTS)
+
+define_corners slow fast
+read_lef $tech_lef
+read_lef $cell_lef
+read_lef $macro_lef
+foreach lib $slow_libs { read_liberty -corner slow $lib }
+foreach lib $fast_libs { read_liberty -corner fast $lib }
+read_db $results/3_3_place.odb
+read_sdc $func_sdc
+source $platform/setRC.tcl
+set_thread_count $place_threads
+set_routing_layers -signal $routing_layers -clock $clock_trunk_layers
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+proc plain_name {object} { string map {\\ ""} [$object getName] }
+proc um {value} { expr {round($value * $::dbu)} }
+proc center {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+}
+proc centroid {iterms} {
+    set x 0.0
+    set y 0.0
+    foreach iterm $iterms {
+        lassign [center [$iterm getInst]] ix iy
+        set x [expr {$x + $ix}]
+        set y [expr {$y + $iy}]
+    }
+    list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+}
+proc loads {net} { lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue } }
+proc is_gate {inst} { expr {[[$inst getMaster] getName] eq $::clock_gate_cell} }
+proc is_buffer {inst} { string match sg13g2_buf_* [[$inst getMaster] getName] }
+
+# The clock pins that a net reaches through buffers and clock gates.
+proc sink_pins {net} {
+    set found {}
+    foreach iterm [loads $net] {
+        set inst [$iterm getInst]
+        if {[is_buffer $inst]} {
+            lappend found {*}[sink_pins [[$inst findITerm X] getNet]]
+        } elseif {[is_gate $inst]} {
+            lappend found {*}[sink_pins [[$inst findITerm GCLK] getNet]]
+        } else {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+proc sta_pin {iterm} { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+proc arrival {iterm} { get_property [sta_pin $iterm] arrival_max_rise }
+proc mean_arrival {iterms} {
+    set sum 0.0
+    foreach iterm $iterms { set sum [expr {$sum + [arrival $iterm]}] }
+    expr {$sum / [llength $iterms]}
+}
+
+# A clock buffer at a given place that takes the given loads off their net.
+# Its net must not share its name, or parasitic files confuse the two.
+proc add_clock_buffer {name master input loads x y} {
+    set inst [odb::dbInst_create $::block [$::db findMaster $master] $name]
+    set net [odb::dbNet_create $::block ${name}_out]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $net
+    foreach iterm $loads {
+        set load [$iterm getInst]
+        set kept [$load isDoNotTouch]
+        $load setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $net
+        $load setDoNotTouch $kept
+    }
+    $inst setLocation [um $x] [um $y]
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
+    return $inst
+}
+
+# PORT BUFFERS
+# Every port that switches meets a buffer of its own, which later repairs
+# keep. Ports that already have one keep it. The port stays on the net of
+# its own name and the cells inside move to a new one, because a netlist
+# joins a net of a port's name to the port.
+set port_buffers 0
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] in {POWER GROUND} || $net eq "NULL" || [$bterm getName] in {codec_clk hclk}} continue
+    set iterms [$net getITerms]
+    if {![llength $iterms]} continue
+    if {[llength $iterms] == 1 && [is_buffer [[lindex $iterms 0] getInst]]} {
+        [[lindex $iterms 0] getInst] setDoNotTouch 1
+        continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [um 5])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [um $row_height])}]
+    set name port_[string map {[ _ ] ""} [plain_name $bterm]]
+    set buffer [odb::dbInst_create $block [$db findMaster $port_buffer] $name]
+    set inner [odb::dbNet_create $block ${name}_core]
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $inner
+    } else {
+        [$buffer findITerm A] connect $inner
+        [$buffer findITerm X] connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    incr port_buffers
+}
+puts "port buffers added: $port_buffers"
+
+# SRAM CLOCK PINS
+# The SRAM clock pins leave their engine's gated clock before the tree is
+# built and join it again afterwards, so that the builder does not balance
+# them against the engine's registers.
+set macros [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { set inst } else continue }]
+set sram_gate {}
+foreach inst $macros {
+    foreach pin {A_CLK B_CLK} {
+        set iterm [$inst findITerm $pin]
+        dict set sram_gate $inst [[[$iterm getNet] getFirstOutput] getInst]
+        $iterm disconnect
+    }
+}
+
+# SUB-ROOTS
+# Each engine clock gate and each slot gate of the split moves to the centre
+# of its registers, where the tree below it starts.
+set gates [lmap inst [$block getInsts] { if {[is_gate $inst]} { set inst } else continue }]
+foreach gate $gates {
+    lassign [centroid [loads [[$gate findITerm GCLK] getNet]]] x y
+    $gate setLocation [um $x] [um $y]
+}
+
+# LEVELS AND CHANNELS
+# The SRAM rows divide the die into four levels from the south: the south
+# strip, the decoder band, the encoder band and the north strip. The two
+# channels between the SRAM columns carry the trunks north.
+set rows [lsort -unique -integer [lmap inst $macros { [$inst getBBox] yMin }]]
+set columns [lsort -unique -integer [lmap inst $macros { [$inst getBBox] xMin }]]
+set macro_width [[[lindex $macros 0] getMaster] getWidth]
+set macro_height [[[lindex $macros 0] getMaster] getHeight]
+set south_top [expr {([lindex $rows 0] + $macro_height) / double($dbu)}]
+set decoder_top [expr {([lindex $rows 1] + $macro_height + [lindex $rows 2]) / 2.0 / $dbu}]
+set encoder_top [expr {([lindex $rows 3] + $macro_height) / double($dbu)}]
+set channel_x [list [expr {([lindex $columns 0] + $macro_width + [lindex $columns 1]) / 2.0 / $dbu}] \
+    [expr {([lindex $columns 1] + $macro_width + [lindex $columns 2]) / 2.0 / $dbu}]]
+set middle_x [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2.0 / $dbu}]
+proc level {y} {
+    expr {$y < $::south_top ? "south" : $y < $::decoder_top ? "decoder" : $y < $::encoder_top ? "encoder" : "north"}
+}
+proc side {x} { expr {$x < $::middle_x ? "west" : "east"} }
+puts [format "levels at %.1f, %.1f and %.1f um, channels at %.1f and %.1f um" \
+    $south_top $decoder_top $encoder_top {*}$channel_x]
+
+# TRUNK
+# The root buffer stands at the clock pin on the south edge. It drives the
+# taps of the south strip and one spine up each channel, on the upper
+# layers. Each spine drives the engine gates on its side directly, and for
+# each level a tap for the registers and a tap for the other clock gates
+# there, each placed at the centre of its loads.
+set clock_net [[$block findBTerm codec_clk] getNet]
+set pin_box [[lindex [[$block findBTerm codec_clk] getBPins] 0] getBBox]
+set root_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set root_y [expr {[[$block getCoreArea] yMin] / double($dbu) + $row_height}]
+set root [add_clock_buffer clock_root $clock_trunk_buffer $clock_net [loads $clock_net] $root_x $root_y]
+set root_net [[$root findITerm X] getNet]
+proc is_engine_gate {inst} { expr {[is_gate $inst] && [string match $::engine_gate_pattern [plain_name $inst]]} }
+set spines {}
+foreach name {west east} x $channel_x {
+    set spine_loads {}
+    foreach iterm [loads $root_net] {
+        lassign [center [$iterm getInst]] ix iy
+        if {[level $iy] ne "south" && [side $ix] eq $name} { lappend spine_loads $iterm }
+    }
+    set spine [add_clock_buffer clock_spine_$name $clock_trunk_buffer $root_net $spine_loads $x \
+        [expr {([lindex $rows 0] + $macro_height / 2.0) / $dbu}]]
+    dict set spines $name $spine
+}
+set taps {}
+proc add_taps {prefix net levels} {
+    global taps clock_tap_buffer
+    foreach band $levels {
+        foreach kind {registers gates} {
+            set tap_loads {}
+            foreach iterm [loads $net] {
+                set inst [$iterm getInst]
+                if {[is_engine_gate $inst] || [string match clock_spine_* [$inst getName]]} continue
+                if {[is_gate $inst] != ($kind eq "gates")} continue
+                if {[level [lindex [center $inst] 1]] eq $band} { lappend tap_loads $iterm }
+            }
+            if {![llength $tap_loads]} continue
+            set name [expr {$kind eq "gates" ? "${prefix}${band}_gates" : "${prefix}${band}"}]
+            dict set taps $name [add_clock_buffer clock_tap_$name $clock_tap_buffer $net $tap_loads {*}[centroid $tap_loads]]
+        }
+    }
+}
+add_taps "" $root_net south
+dict for {name spine} $spines {
+    add_taps ${name}_ [[$spine findITerm X] getNet] {decoder encoder north}
+}
+foreach name {west east} {
+    set spine_net [[[dict get $spines $name] findITerm X] getNet]
+    puts [format "spine %-5s drives %s" $name [join [lmap iterm [loads $spine_net] { plain_name [$iterm getInst] }] ", "]]
+    if {[llength [loads $spine_net]] > $clock_cluster_size} { error "spine $name drives more than $clock_cluster_size loads" }
+}
+puts "root drives [join [lmap iterm [loads $root_net] { plain_name [$iterm getInst] }] {, }]"
+detailed_placement
+
+# TREES BELOW THE TAPS AND GATES
+# Only the nets below the trunk get a tree, each balanced in itself. The
+# branches are evened out afterwards.
+set tree_nets [lmap {name tap} $taps { [[$tap findITerm X] getNet] getName }]
+foreach gate $gates { lappend tree_nets [[[$gate findITerm GCLK] getNet] getName] }
+lappend tree_nets [[[$block findBTerm hclk] getNet] getName]
+clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size $clock_cluster_size \
+    -buf_list $clock_buffers -no_timing
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# SRAM CLOCKS
+# Each SRAM gets a buffer beside its engine's gate, fed from the gate's
+# output, so that it is clocked ahead of the engine's registers by about the
+# depth of the tree below the gate. The early clock leaves the read path
+# more time and takes part of the SRAM input hold. The buffers join before
+# the branches are balanced, because they load the gates.
+set sram_buffers {}
+set sram_index 0
+dict for {inst gate} $sram_gate {
+    set gated [[$gate findITerm GCLK] getNet]
+    set buffer [add_clock_buffer clock_sram_[incr sram_index] $sram_clock_buffer $gated {} {*}[center $gate]]
+    foreach pin {A_CLK B_CLK} { [$inst findITerm $pin] connect [[$buffer findITerm X] getNet] }
+    dict set sram_buffers $inst $buffer
+}
+estimate_parasitics -placement
+
+# BRANCHES
+# A branch is a tap or an engine gate with the registers below it. Each
+# starts at the input pin that a padding buffer goes in front of.
+set branches {}
+dict for {name tap} $taps {
+    dict set branches $name [list [$tap findITerm A] [sink_pins [[$tap findITerm X] getNet]]]
+}
+foreach gate $gates {
+    if {![is_engine_gate $gate]} continue
+    set name [string map {g_engine engine u_ ""} [lindex [split [plain_name $gate] .] 0]_[lindex [split [plain_name $gate] .] 1]]
+    dict set branches $name [list [$gate findITerm CLK] [sink_pins [[$gate findITerm GCLK] getNet]]]
+}
+proc report_branches {title} {
+    global branches
+    puts $title
+    set means {}
+    dict for {name branch} $branches {
+        lassign $branch input sinks
+        set mean [mean_arrival $sinks]
+        dict set means $name $mean
+        puts [format "  %-22s %5d registers, mean %.3f ns" $name [llength $sinks] $mean]
+    }
+    return $means
+}
+set means [report_branches "branches after the tree:"]
+
+# BALANCE
+# Branches that arrive early get buffers in front of their input, as many as
+# the gap to the latest branch holds. Each round learns the delay of a
+# buffer on each branch.
+set pad_index 0
+proc pad {iterm count} {
+    global pad_index clock_pad_buffer
+    lassign [center [$iterm getInst]] x y
+    for {set i 0} {$i < $count} {incr i} {
+        add_clock_buffer clock_pad_[incr pad_index] $clock_pad_buffer [$iterm getNet] [list $iterm] $x $y
+    }
+}
+set target [tcl::mathfunc::max {*}[dict values $means]]
+set step {}
+for {set round 1} {$round <= 4} {incr round} {
+    set added {}
+    dict for {name branch} $branches {
+        set delay [expr {[dict exists $step $name] ? [dict get $step $name] : $clock_pad_delay}]
+        set count [expr {round(($target - [dict get $means $name]) / $delay)}]
+        if {$count < 1} continue
+        pad [lindex $branch 0] $count
+        dict set added $name $count
+    }
+    if {![dict size $added]} break
+    estimate_parasitics -placement
+    set before $means
+    set means [report_branches "branches after round $round of padding:"]
+    dict for {name count} $added {
+        set gain [expr {([dict get $means $name] - [dict get $before $name]) / $count}]
+        if {$gain > 0.01} { dict set step $name $gain }
+    }
+}
+
+# SRAM LEAD
+# Where an SRAM still leads its engine by more than the set lead, padding
+# buffers go in front of its buffer.
+dict for {inst buffer} $sram_buffers {
+    set gate [dict get $sram_gate $inst]
+    set engine_mean [mean_arrival [sink_pins [[$gate findITerm GCLK] getNet]]]
+    set clock_pin [$inst findITerm A_CLK]
+    set delay $clock_pad_delay
+    for {set round 1} {$round <= 4} {incr round} {
+        set now [arrival $clock_pin]
+        set count [expr {round(($engine_mean - $sram_clock_lead - $now) / $delay)}]
+        if {$count < 1} break
+        pad [$buffer findITerm A] $count
+        estimate_parasitics -placement
+        set gain [expr {([arrival $clock_pin] - $now) / $count}]
+        if {$gain > 0.01} { set delay $gain }
+    }
+    puts [format "SRAM %-45s %.3f ns, engine mean %.3f ns, lead %.3f ns" [plain_name $inst] \
+        [arrival $clock_pin] $engine_mean [expr {$engine_mean - [arrival $clock_pin]}]]
+}
+
+# The tree is kept as built: later repairs leave its cells and nets alone.
+proc clock_cells {net} {
+    set found {}
+    foreach iterm [loads $net] {
+        set inst [$iterm getInst]
+        if {[is_buffer $inst]} {
+            lappend found $inst {*}[clock_cells [[$inst findITerm X] getNet]]
+        } elseif {[is_gate $inst]} {
+            lappend found $inst {*}[clock_cells [[$inst findITerm GCLK] getNet]]
+        }
+    }
+    return $found
+}
+set tree_cells [concat [clock_cells [[$block findBTerm codec_clk] getNet]] [clock_cells [[$block findBTerm hclk] getNet]]]
+foreach inst $tree_cells {
+    $inst setDoNotTouch 1
+    [[$inst getFirstOutput] getNet] setDoNotTouch 1
+}
+puts "clock tree cells: [llength $tree_cells]"
+detailed_placement
+global_connect
+
+# PORT BUDGETS AFTER THE TREE
+set ::clock_tree_built 1
+read_sdc $func_sdc
+estimate_parasitics -placement
+report_clock_latency -digits 3
+
+# SETUP
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+
+# HOLD
+# Hold is repaired at both corners, in each mode in turn: the functional
+# paths with the functional constraints and the scan paths with the shift
+# constraints, whose case analysis enables them. Delay cells are allowed here
+# alone.
+unset_dont_use $hold_cells
+foreach sdc [list $func_sdc $shift_sdc] {
+    delete_clock [all_clocks]
+    read_sdc $sdc
+    estimate_parasitics -placement
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+}
+delete_clock [all_clocks]
+read_sdc $func_sdc
+set_dont_use $hold_cells
+global_connect
+check_placement
+
+# REPORTS
+estimate_parasitics -placement
+set report [open $reports/cts.rpt w]
+foreach corner {slow fast} {
+    puts $report [format "%-5s setup wns %7.3f ns, tns %9.3f ns, hold wns %7.3f ns, tns %9.3f ns" $corner \
+        [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+        [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+}
+set area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} { set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}] }
+}
+puts $report [format "cell area %.0f um2, clock tree cells %d" $area [llength $tree_cells]]
+close $report
+puts [exec cat $reports/cts.rpt]
+report_clock_latency -digits 3 > $reports/cts_latency.rpt
+report_checks -path_delay max -group_path_count 5 -digits 3 > $reports/cts_setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/cts_hold.rpt
+
+write_db $results/4_1_cts.odb
