@@ -398,6 +398,41 @@ hclk       hclk        20 ns    40 ns    fbc_ahb_regs
   blanking. Its test enable is ``scan_en``. The engine's SRAMs are clocked
   from the same gate.
 
+Floorplan
+---------
+
+The outline follows from the synthesized netlist, with every flop counted
+at the size of its scan twin (1,512,322 um2 of standard cells, of which the
+encoders take 362,064, the decoders 511,269, the merge 318,208 and the
+split 165,129). At 51% of the core outside the SRAMs and with the twelve
+SRAMs (96,267 um2 each) the core is 4.12 mm2, and at 2:1 that gives:
+
+=====================================  =====================  ==============
+item                                   size                   from
+=====================================  =====================  ==============
+die                                    2891.04 x 1459.08 um   core + margins
+core                                   2870.88 x 1436.40 um   51%, 2:1
+core outside the SRAMs                 2,968,533 um2          50.9% used
+SRAM row with its pin-side keep-out    147.42 um              136.97 + 7.56
+SRAM row with its far-side keep-out    143.64 um              136.97 + 3.78
+north strip (merge, split)             275.94 um              70% local
+encoder band                           211.68 um              by area
+decoder band                           309.96 um              by area
+south strip (control, register bank)   41.58 um               70% local
+=====================================  =====================  ==============
+
+Three SRAM columns of 702.83 um stand at the west and east core edges and at
+the centre, which leaves two channels of about 381 um. Each engine's region
+covers its band and half of each channel beside it. The distributor joins
+encoder 0's region and the collector decoder 2's. One row in eight stays
+outside every region for the lanes, the clock tree and repair buffers.
+
+The bands hold 64.7% of their area with the base netlist. The final
+revision adds about 8% to the engines (about 70,000 um2), which raises
+them to about 70%, above the 65% aimed at. The base revision routed with no
+violation at this density (runs/ has the records). Whether the final
+revision routes in the same outline has not been tried.
+
 Scan
 ----
 
