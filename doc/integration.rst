@@ -159,9 +159,10 @@ chain    clock      input         output
 Hand-off views
 --------------
 
-``make handoff REVISION=base`` (or ``final``) builds the views of one
-revision from its routed layout into ``build/handoff/base/`` (or
-``final/``).
+The views below are those the chip takes for each revision. The make
+target that writes them (``make handoff REVISION=base`` or ``final``, into
+``build/handoff/``) is not written yet. Until then the routed layout's GDS,
+DEF, netlist and SPEF stand in build/luquillo_fbc/ after ``make signoff``.
 
 .. list-table::
    :header-rows: 1
