@@ -12,7 +12,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route gds check-floorplan check-layout early equivalence test ci signoff FORCE
+.PHONY: all synth floorplan place cts route gds check-floorplan check-layout scan-shift early equivalence test ci signoff FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -136,6 +136,11 @@ check-layout: $(RESULTS)/6_final.def $(RESULTS)/6_final.spef $(RESULTS)/6_final.
 	    $(REPORTS)/check_clock_tree.log $(REPORTS)/check_outline.log $(REPORTS)/check_topmetal2.log | head -40; \
 	exit $$status
 
+# A random stream is shifted through every scan chain of the routed netlist
+# and must come out delayed by exactly the stitched length of the chain.
+scan-shift: $(RESULTS)/6_final.v
+	bash tests/scan/run.sh $(RESULTS)/6_final.v $(REPORTS)/scan_stitch.log
+
 early: $(RESULTS)/3_3_place.def
 	signoff run $(SIGNOFF) --early $(RESULTS)/3_3_place.def
 
@@ -158,6 +163,7 @@ signoff: $(RESULTS)/6_final.gds $(REPORTS)/layout_routed.png
 	tail -40 $(BUILD)/signoff.log; \
 	cp build/signoff/$(TOP)/report.json $(BUILD)/signoff_report.json || status=1; \
 	CHECK_SPEF=build/signoff/$(TOP)/parasitics/slow_1p08V_125C.spef $(MAKE) check-layout BUILD=$(BUILD) || status=1; \
+	$(MAKE) scan-shift BUILD=$(BUILD) || status=1; \
 	exit $$status
 
 ci:
