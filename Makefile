@@ -164,6 +164,7 @@ signoff: $(RESULTS)/6_final.gds $(REPORTS)/layout_routed.png
 	cp build/signoff/$(TOP)/report.json $(BUILD)/signoff_report.json || status=1; \
 	CHECK_SPEF=build/signoff/$(TOP)/parasitics/slow_1p08V_125C.spef $(MAKE) check-layout BUILD=$(BUILD) || status=1; \
 	$(MAKE) scan-shift BUILD=$(BUILD) || status=1; \
+	bash tests/xcheck/run.sh || status=1; \
 	exit $$status
 
 ci:
