@@ -427,6 +427,9 @@ covers its band and half of each channel beside it. The distributor joins
 encoder 0's region and the collector decoder 2's. One row in eight stays
 outside every region for the lanes, the clock tree and repair buffers.
 
+The RTL was frozen at commit 1a22479 with this outline, which the sign-off
+configuration holds as goals for both revisions.
+
 The bands hold 64.7% of their area with the base netlist. The final
 revision adds about 8% to the engines (about 70,000 um2), which raises
 them to about 70%, above the 65% aimed at. The base revision routed with no

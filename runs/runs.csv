@@ -1,6 +1,7 @@
-run,netlist_cells,stage_reached,wns_ns,tns_ns,hold_ns,overflow_tracks,drc_markers,cell_area_um2,timed_by,result
+run,netlist_cells,stage_reached,wns_ns,tns_ns,hold_ns,overflow_tracks,router_markers,cell_area_um2,timed_by,result
 0,73870,gds,0.343,0.000,0.050,0,0,1681613,flow extraction,first pass of the designed tree; balance and SRAM lead settled
 1,66162,gds,-0.312,-5.195,0.045,0,0,1706857,sign-off slack electrical clocks,FAIL: spine fanout 88; 124 ports without buffer; port skew 0.583 ns
-2,66501,gds,0.516,0.000,0.039,0,0,1659352,sign-off slack electrical clocks,PASS all three; whole sign-off run started
+2,66501,gds,0.516,0.000,0.039,0,0,1659352,sign-off slack electrical clocks,PASS all three; whole run: kit DRC and LVS clean but port nets looped (gatesim equiv rtl structure fail)
 1e,66162,eco,0.339,0.000,0.096,0,0,1694524,flow extraction,ECO script rerun on run 1's routed database: hold cells off late paths; closes in the flow's timing
 3,66501,gds,0.490,0.000,0.041,0,0,1659267,sign-off structure slack electrical clocks,port nets fixed; loops 0; structure left with register-bank items
+4,66185,gds,0.435,0.000,0.074,0,0,1654221,sign-off whole run,SIGNOFF PASS (29 checks); ir 0.154%; drc and lvs clean
