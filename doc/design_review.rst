@@ -95,8 +95,14 @@ plan).
        locally, engine regions extend over the channels and margins, the
        strips are packed to about 70%, and density is reported per region.
        The SRAM arrangement is settled again if 65% cannot be reached.
-     - placement run, density per region at placement and global route
-       from the floorplan check (to be run)
+     - Run 4 (runs/run4_final.rst): the bands hold 64.7% with the base
+       netlist. Placed density per region runs from 57% (the centre
+       engines) to 90% and 95% in the regions that also hold the
+       distributor and collector. Global routing left no overflow on a
+       used track, and detailed routing ended with no marker. The padded
+       run of the finding (engine cells 10% larger) was not made, and the
+       final revision's bands are estimated at about 70% (specification,
+       Floorplan), so the arrangement stays open for that revision.
    * - DR-10
      - Each macro has 254 tied inputs, which per-pin tie cells would turn
        into about 3,000 cells beside the pin edges. The SRAM input hold of
@@ -106,9 +112,12 @@ plan).
      - Shared tie cells of at most eight loads, SRAM clocks about 0.5 ns
        ahead of the engine registers, hold repair at both corners, and
        these cells budgeted in the engine areas.
-     - placement run, tie cells per region after tie repair (to be run),
-       and clock tree run, minimum paths into the SRAM inputs at slow and
-       fast (to be run)
+     - Run 0 and run 4: the floorplan replaces synthesis's tie trees with
+       tie cells of at most eight loads (1,806 in all, the SRAM ones fixed
+       beside the pin edges). The SRAM clocks lead their engines by 0.44 to
+       0.54 ns, and sign-off hold slack is +0.192 ns at the slow corner and
+       +0.074 ns at the fast one over every endpoint, SRAM inputs included.
+       A count of tie cells per region was not reported.
    * - R2-1
      - With an encoder frame allowed to start only when a decoder frame
        starts, every frame start waits for most of a line, so 2,500 lines
