@@ -436,6 +436,23 @@ them to about 70%, above the 65% aimed at. The base revision routed with no
 violation at this density (runs/ has the records). Whether the final
 revision routes in the same outline has not been tried.
 
+Power grid
+----------
+
+The core grid is the Metal1 follow-pin rails joined by via stacks to
+TopMetal1 straps running north to south, which are the block's supply pins.
+Over each SRAM, Metal5 straps run east to west across its Metal4 VDD!,
+VDDARRAY! and VSS! pins and join the TopMetal1 straps above. VDDARRAY! is
+on VDD, and nothing is drawn on TopMetal2.
+
+The plan had the Metal5 straps over the whole core. The grid generator
+refused horizontal Metal5 straps and Metal1 rails in one grid, and a
+separate Metal5 grid shorted against the Metal1-to-TopMetal1 stacks, so the
+Metal5 straps stop at the SRAM edges. With the sources at the crossings of
+the chip's TopMetal2 grid (integration notes) the static drop is 0.154% of
+the supply (run 4), far inside the 2% per rail, so the change costs
+nothing measurable. It has not been through a review of its own.
+
 Scan
 ----
 
