@@ -436,6 +436,21 @@ them to about 70%, above the 65% aimed at. The base revision routed with no
 violation at this density (runs/ has the records). Whether the final
 revision routes in the same outline has not been tried.
 
+Clock tree
+----------
+
+Each clock enters at the south edge. A root buffer at the pin drives one
+spine up each of the two channels, and each spine drives the engine clock
+gates beside it directly, plus taps for the registers and for the other
+clock gates (the merge's storage gates and the split's slot gates). The
+tree builder works only below these nets, with at most eight loads a
+driver, as the library's fanout limit requires. Early branches are padded to
+within about 0.1 ns of the latest. The SRAM clock pins are taken off the
+tree before it is built, and each gets its own buffer beside its engine's
+gate, so that the SRAMs are clocked 0.44 to 0.54 ns ahead of the engine's
+registers. In run 4 the insertion delay is at most 2.23 ns on codec_clk and
+0.73 ns on hclk, and the port registers lie within 0.254 ns of their mean.
+
 Power grid
 ----------
 
