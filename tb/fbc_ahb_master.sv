@@ -96,6 +96,22 @@ module fbc_ahb_master
     finish(push_reset(length), ignored);
   endtask
 
+  // Asserts hresetn at once, between bus clock edges, and releases it at the given edge after.
+  // The release stays on an edge because the system releases hresetn synchronously.
+  function automatic int reset_at_once(int length);
+    if (commands.size() > 0 || address_busy || data_busy || reset_left > 0)
+      fail("ahb", "asynchronous bus reset asked for while the bus is busy");
+    address_phase = '{default: 0};
+    address_phase.id = next_id;
+    address_phase.reset = 1;
+    address_phase.length = length;
+    next_id++;
+    reset_left = length;
+    hresetn = 0;
+    drive_idle();
+    return address_phase.id;
+  endfunction
+
   task automatic idle_cycles(int count);
     repeat (count) @(posedge hclk);
   endtask

@@ -466,11 +466,14 @@ module luquillo_fbc_tb;
   endtask
 
   // Frame Z, then frame A shown twice, in a region that wraps at the top of the address space.
+  // A frame of 513 lines follows, so that the line counts pass 512.
   task automatic test_frames();
     int first;
     int seen_a;
+    int tall;
     load_case(CASE_FRAME_Z);
     load_case(CASE_FRAME_A);
+    load_case(CASE_FLAT);
     power_up();
     configure(1, CASE_LINES, ADDRESS_SPACE - 600);
     first = next_serial;
@@ -484,6 +487,16 @@ module luquillo_fbc_tb;
       if (u_panel.shown[i] == first + 1) seen_a = 1;
       else if (seen_a) fail("frames", $sformatf("frame %0d shown after frame A", u_panel.shown[i]));
     end
+
+    // Lines past the case's 16 have no reference values, so the tall frame is judged by its end.
+    step("frame of 513 lines");
+    configure(1, 513, ADDRESS_SPACE - 600);
+    tall = next_serial;
+    u_renderer.send(CASE_FLAT, 513);
+    wait_shown(tall, 1, 220000);
+    quiet_panel(100);
+    expect_counters("after a frame of 513 lines");
+    release_panel();
   endtask
 
   // A full-rate renderer starting inside a decoder frame, then a slow one.
@@ -624,6 +637,44 @@ module luquillo_fbc_tb;
     end
   endtask
 
+  // A bus reset in the cycles after the first sof that follows a codec reset. The decoder frame starts
+  // with that encoder frame, so both run to their end although the codec's ENABLE is then 0.
+  task automatic bus_reset_after_sof(int delay, ref int base);
+    int serial;
+    int started;
+    int id;
+    logic [31:0] ignored;
+    string what;
+    what = $sformatf("bus reset %0d cycles after the first sof", delay);
+    step(what);
+    codec_reset();
+    base = (base + 1231) % ADDRESS_SPACE;
+    configure(1, 1, base);
+
+    serial = next_serial;
+    started = u_scoreboard.frames_started;
+    u_renderer.send(CASE_STEPS, 1);
+    while (u_scoreboard.frames_started == started) begin
+      @(posedge codec_clk);
+      #1;
+    end
+    repeat (delay) @(posedge codec_clk);
+    #1;
+    id = u_ahb.reset_at_once(4);
+    bank_reset();
+    cfg_enable = 0;
+    irq_enable = '0;
+    u_ahb.finish(id, ignored);
+    wait_config(what);
+
+    wait_shown(serial, 1, 8000);
+    wait_renderer_idle(2000);
+    wait_written(2000);
+    wait_codec(3000);
+    if (u_panel.in_frame || pnl_valid) fail("panel", $sformatf("%s: a decoder frame started with ENABLE 0", what));
+    expect_counters(what, 0, 0);
+  endtask
+
   // Resets of minimum length in each bus cycle of a configuration transfer.
   task automatic reset_in_transfer(int kind, int offset, ref int base);
     string what;
@@ -722,6 +773,8 @@ module luquillo_fbc_tb;
     for (int kind = 0; kind < 3; kind++)
       for (int offset = 0; offset < 10; offset++)
         reset_in_transfer(kind, offset, base);
+
+    for (int delay = 1; delay <= 3; delay++) bus_reset_after_sof(delay, base);
   endtask
 
   task automatic test_reads_in_flight();
