@@ -402,12 +402,14 @@ the one case in which a valid falls without a transfer.
 
 Once both domains are out of reset the register bank sends its whole
 configuration again. CONFIG_PENDING is high from the reset until the codec
-domain has received it, and the codec uses the reset values meanwhile, so
-ENABLE is 0, no frame starts and a sof beat is discarded. An ``hresetn``
-alone sets the codec's configuration to the reset values as soon as
-``hresetn`` falls. Frames in progress then run to their end with the values
-they took at their start, and no new frame starts until ENABLE is written 1
-again. No IRQ_STATUS bit is set by a reset or by the first snapshot after one.
+domain has received it. The codec uses the reset values meanwhile, and
+``rnd_ready`` stays low until the configuration has arrived, so no beat is
+taken in that window. An ``hresetn`` alone sets the codec's configuration
+to the reset values as soon as ``hresetn`` falls. Frames in progress then
+run to their end with the values they took at their start, and no new frame
+starts until ENABLE is written 1 again. The frame start samples ENABLE one
+cycle after the sof beat is taken, so a sof taken in the last codec cycle
+before ``hresetn`` falls is discarded and counted in DROP_COUNT. No IRQ_STATUS bit is set by a reset or by the first snapshot after one.
 
 A peer that is reset on its own is seen by the block only through valid and
 ready. A renderer that starts again in mid-frame is handled as a sof inside
