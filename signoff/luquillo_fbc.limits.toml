@@ -84,3 +84,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_line_cycles"
 max = 448
+
+# Outline fixed at RTL freeze (die 2891.04 x 1459.08 um), for both revisions.
+[[goal]]
+figure = "die_area_um2"
+min = 4218000
+max = 4218500
