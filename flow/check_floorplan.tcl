@@ -70,21 +70,31 @@ if {abs($used - 100 * $utilization) > 1.0} { miss [format "utilization %.2f%% is
 if {abs($width / $height - $aspect_ratio) > 0.1 * $aspect_ratio} { miss [format "aspect %.3f is not about %.1f" [expr {$width / $height}] $aspect_ratio] }
 
 # DENSITY BY REGION
+# Each region's cell area over the area of its boxes. In the margin run the
+# engine cells count with their padding.
+source flow/engine_padding.tcl
+set site_dbu [expr {round($site_width * $dbu)}]
 set region_area {}
 foreach inst [$block getInsts] {
     set group [$inst getGroup]
     if {$group eq "NULL"} continue
     set master [$inst getMaster]
+    set width [$master getWidth]
+    if {[dict exists $padded_sites [$inst getName]]} { incr width [expr {[dict get $padded_sites [$inst getName]] * $site_dbu}] }
     dict set region_area [$group getName] [expr {([dict exists $region_area [$group getName]] ? [dict get $region_area [$group getName]] : 0.0) \
-        + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        + double($width) * [$master getHeight] / $dbu / $dbu}]
 }
+note [format "%-12s %10s %10s %8s" region cells_um2 boxes_um2 density]
 foreach region [$block getRegions] {
     set area 0.0
     foreach box [$region getBoundaries] { set area [expr {$area + [box_area $box]}] }
     set name [$region getName]
-    note [format "region %-8s density %.1f%%" $name [expr {100 * [dict get $region_area $name] / $area}]]
+    set cells [expr {[dict exists $region_area $name] ? [dict get $region_area $name] : 0.0}]
+    set density [expr {100 * $cells / $area}]
+    note [format "%-12s %10.0f %10.0f %7.1f%%" $name $cells $area $density]
+    if {$density > 100 * $region_density_max} { miss [format "region %s density %.1f%% is over %.0f%%" $name $density [expr {100 * $region_density_max}]] }
 }
-foreach name {enc0 enc1 enc2 dec0 dec1 dec2 merge split south} {
+foreach name {distributor enc0 enc1 enc2 dec0 dec1 dec2 collector merge split south} {
     if {[$block findRegion $name] eq "NULL"} { miss "region $name is missing" }
 }
 

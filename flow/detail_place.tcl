@@ -9,6 +9,7 @@ read_db $results/3_2_stitch.odb
 read_sdc $func_sdc
 source $platform/setRC.tcl
 set_thread_count $place_threads
+source flow/engine_padding.tcl
 
 # LEGALIZATION
 detailed_placement

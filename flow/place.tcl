@@ -9,6 +9,7 @@ read_db $results/2_3_pdn.odb
 read_sdc $func_sdc
 source $platform/setRC.tcl
 set_thread_count $place_threads
+source flow/engine_padding.tcl
 
 set_routing_layers -signal $routing_layers -clock $routing_layers
 set_dont_use $dont_use_cells

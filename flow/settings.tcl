@@ -20,6 +20,10 @@ set site_width 0.48
 # FLOORPLAN
 set utilization 0.51                ;# cell area over the core outside the SRAMs
 set aspect_ratio 2.0                ;# core width over height
+# Fixed at RTL freeze from the base netlist at the utilization and aspect
+# ratio above (specification, Floorplan).
+set core_width 2870.88
+set core_height 1436.40
 set core_margin_x 10.08
 set core_margin_y 11.34
 set channel_min 70.0
@@ -32,6 +36,7 @@ set halo_pin_side 7.56              ;# keep-out on the SRAM edge that holds the 
 set halo_other_side 3.78
 set tie_loads_max 8
 set region_free_rows 8               ;# one row in eight stays outside the regions
+set region_density_max 0.75          ;# placed cell area over each region, before the tree
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
 set pin_pitch_min 2.4
@@ -50,11 +55,10 @@ set scan_row_height 15.12             ;# rows that a chain crosses in turn
 
 # POWER GRID
 set rail_width 0.44
-set m5_strap_width 2.0
-set m5_strap_pitch 25.2
+set m5_strap_width 1.6
+set m5_strap_rows 10                  ;# pitch of each net in rows, an even number
 set tm1_strap_width 2.2
 set tm1_strap_pitch 75.6
-set tm1_strap_offset 13.6
 
 # PLACEMENT
 set place_density 0.65
