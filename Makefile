@@ -12,7 +12,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place cts route gds check-floorplan check-layout scan-shift early equivalence test ci signoff FORCE
+.PHONY: power-sources all synth floorplan place cts route gds check-floorplan check-layout scan-shift early equivalence test ci signoff FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -140,6 +140,11 @@ check-layout: $(RESULTS)/6_final.def $(RESULTS)/6_final.spef $(RESULTS)/6_final.
 # and must come out delayed by exactly the stitched length of the chain.
 scan-shift: $(RESULTS)/6_final.v
 	bash tests/scan/run.sh $(RESULTS)/6_final.v $(REPORTS)/scan_stitch.log
+
+# The IR-drop sources of the sign-off follow the outline and the TopMetal1
+# straps.
+power-sources:
+	python3 signoff/power_sources.py > signoff/luquillo_fbc.power.toml
 
 early: $(RESULTS)/3_3_place.def
 	signoff run $(SIGNOFF) --early $(RESULTS)/3_3_place.def
