@@ -132,7 +132,7 @@ set back_row [snap [expr {$macro_height + $halo_other_side}] $row_height]
 set sram_rows [expr {2 * $pin_row + 2 * $back_row + 2 * $halo_pin_side}]
 set region_share [expr {1.0 - 1.0 / $region_free_rows}]
 set north_strip [snap [expr {$north_area / ($strip_density * $region_share * $core_width)}] $row_height]
-set south_strip [snap [expr {$south_area / ($strip_density * $region_share * $core_width) + $halo_other_side}] $row_height]
+set south_strip [snap [expr {$south_area / ($south_strip_density * $region_share * $core_width) + $halo_other_side}] $row_height]
 set bands [expr {$core_height - $sram_rows - $north_strip - $south_strip}]
 
 # Each band also takes the channels between the SRAM columns on its side of

@@ -31,6 +31,7 @@ set channel_min 70.0
 # base netlist a band reaches about 65% with the final revision once the tree
 # and repair are in.
 set strip_density 0.70
+set south_strip_density 0.50         ;# room for the fan-out to the south pins
 set band_density 0.52
 set halo_pin_side 7.56              ;# keep-out on the SRAM edge that holds the pins
 set halo_other_side 3.78
