@@ -5,3 +5,5 @@ run,netlist_cells,stage_reached,wns_ns,tns_ns,hold_ns,overflow_tracks,router_mar
 1e,66162,eco,0.339,0.000,0.096,0,0,1694524,flow extraction,ECO script rerun on run 1's routed database: hold cells off late paths; closes in the flow's timing
 3,66501,gds,0.490,0.000,0.041,0,0,1659267,sign-off structure slack electrical clocks,port nets fixed; loops 0; structure left with register-bank items
 4,66185,gds,0.435,0.000,0.074,0,0,1654221,sign-off whole run,SIGNOFF PASS (29 checks); ir 0.154%; drc and lvs clean
+5,66185,global route,0.476,0.000,0.100,43,,1560261,flow estimate,regions by content and Metal5 over the core; all regions 56 to 71%
+5m,66185,global route,0.586,0.000,0.100,3,,1560558,flow estimate,engine cells padded 10%: regions at most 71%, engines 62.5%
