@@ -1,4 +1,4 @@
-// Four clock-gated 128-bit slots of one decoder, delivered as 32-bit words.
+// Five clock-gated 128-bit slots of one decoder, delivered as 32-bit words.
 module fbc_fm_read_buffer (
   input  logic         clk,
   input  logic         rst_n,
@@ -20,12 +20,16 @@ module fbc_fm_read_buffer (
   input  logic         word_ready
 );
 
-  localparam int SLOTS = 4;
+  // A slot is reloaded about 20 cycles after its release at the 16-cycle
+  // read latency. Four slots fed only about 23 bits a cycle, and a dense
+  // burst takes 25.
+  localparam int SLOTS = 5;
+  localparam logic [2:0] LAST_SLOT = 3'(SLOTS - 1);
 
   logic [2:0] reserved;  // slots read or being read, not yet delivered
   logic [2:0] filled;    // slots loaded, not yet delivered
-  logic [1:0] write_slot;
-  logic [1:0] read_slot;
+  logic [2:0] write_slot;
+  logic [2:0] read_slot;
   logic [1:0] read_lane;
 
   assign credit = (reserved != 3'(SLOTS));
@@ -43,7 +47,7 @@ module fbc_fm_read_buffer (
 
     fbc_clock_gate u_gate (
       .clk(clk),
-      .enable(load && write_slot == 2'(slot)),
+      .enable(load && write_slot == 3'(slot)),
       .test_enable(test_enable),
       .gated_clk(slot_clk[slot])
     );
@@ -73,11 +77,20 @@ module fbc_fm_read_buffer (
   assign advance = (stored || load) && (word_ready || !word_valid);
   assign release_slot = advance && read_lane == 2'd3;
 
+  // Each slot compares the pointer itself, so a pointer beyond the last slot
+  // reads 0 in the RTL and the netlist alike.
   always_comb begin
+    next_data = '0;
+    next_sol = 1'b0;
+    next_sof = 1'b0;
     if (stored) begin
-      next_data = slot_data[read_slot][read_lane*32 +: 32];
-      next_sol = slot_sol[read_slot] && read_lane == 2'd0;
-      next_sof = slot_sof[read_slot] && read_lane == 2'd0;
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        if (read_slot == 3'(slot)) begin
+          next_data = slot_data[slot][read_lane*32 +: 32];
+          next_sol = slot_sol[slot] && read_lane == 2'd0;
+          next_sof = slot_sof[slot] && read_lane == 2'd0;
+        end
+      end
     end else begin
       next_data = load_data[31:0];
       next_sol = load_sol;
@@ -112,17 +125,23 @@ module fbc_fm_read_buffer (
     if (!rst_n) begin
       write_slot <= '0;
     end else if (load) begin
-      write_slot <= write_slot + 2'd1;
+      write_slot <= (write_slot == LAST_SLOT) ? 3'd0 : write_slot + 3'd1;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_lane <= '0;
-      read_slot <= '0;
     end else if (advance) begin
       read_lane <= read_lane + 2'd1;
-      read_slot <= read_slot + 2'(release_slot);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_slot <= '0;
+    end else if (release_slot) begin
+      read_slot <= (read_slot == LAST_SLOT) ? 3'd0 : read_slot + 3'd1;
     end
   end
 
@@ -145,5 +164,6 @@ module fbc_fm_read_buffer (
   // ASSERTIONS
   credit_kept: assert property (@(posedge clk) disable iff (!rst_n) reserve |-> credit);
   load_reserved: assert property (@(posedge clk) disable iff (!rst_n) load |-> reserved > filled);
+  slots_in_range: assert property (@(posedge clk) disable iff (!rst_n) write_slot <= LAST_SLOT && read_slot <= LAST_SLOT);
 
 endmodule

@@ -32,7 +32,7 @@ module fbc_fm_split
 );
 
   localparam int SETTLE_CYCLES = 18;
-  localparam int TAG_DEPTH = 4 * ENGINES;  // reads a decoder's slots can hold
+  localparam int TAG_DEPTH = 4 * ENGINES;  // reads in flight at most
   localparam logic [17:0] NEXT_LINE_STEP = 18'(LINE_BEATS - RECORD_BEATS + 1);
   localparam logic [4:0]  LAST_INDEX = 5'(RECORD_BEATS - 1);
 
@@ -170,7 +170,10 @@ module fbc_fm_split
   end
 
   // ARBITRATION
+  // The slots of all decoders can take more reads than the twelve that may
+  // be in flight, so a full tag queue also holds the grants back.
   logic stage_space;
+  logic tag_space;
 
   fbc_round_robin #(
     .REQUESTERS(ENGINES)
@@ -178,7 +181,7 @@ module fbc_fm_split
     .clk(clk),
     .rst_n(rst_n),
     .request(eligible),
-    .enable(stage_space && settled),
+    .enable(stage_space && tag_space && settled),
     .grant(grant)
   );
 
@@ -219,6 +222,7 @@ module fbc_fm_split
   logic return_accept;
 
   assign return_accept = return_valid && settled && !tags_empty;
+  assign tag_space = !tags_full;
 
   fbc_fifo #(
     .WIDTH(5),

@@ -3,7 +3,7 @@ module decoder_tb;
   localparam int MAX_WORDS = 18 * 116;
   localparam int MAX_PIXELS = 18 * 360;
   localparam int LINE_PIXELS = 360;
-  localparam int SLOTS = 4;             // 128-bit buffer words the split keeps for a decoder
+  localparam int SLOTS = 5;             // 128-bit buffer words the split keeps for a decoder
   localparam int READ_LATENCY = 16;     // frame-memory cycles, worst case
   localparam int SPLIT_STAGES = 2;      // registers between the frame-memory port and the decoder
 

@@ -5,6 +5,7 @@ module fm_split_tb;
   localparam int ENGINES = 3;
   localparam int ADDRESS_SPACE = 1 << 18;
   localparam int SETTLE_CYCLES = 18;
+  localparam int MAX_OUTSTANDING = 12;
 
   logic                      clk = 1'b0;
   logic                      rst_n = 1'b0;
@@ -216,6 +217,9 @@ module fm_split_tb;
       end
       last_due = due;
       in_flight.push_back('{address: fm_rd_addr, due: due, key: memory_key, line: line});
+      if (in_flight.size() > MAX_OUTSTANDING) begin
+        fail($sformatf("%0d reads outstanding", in_flight.size()));
+      end
     end
 
     // Returns seen at the next edge; the model keeps returning through a reset.
@@ -423,8 +427,9 @@ module fm_split_tb;
       force dut.credit = '1;
     end
     if (bad == "tags") begin
-      // Reads beyond the slots, which the tag queue must refuse before the
-      // first of them returns.
+      // Reads beyond the slots with the tag queue's hold removed, which
+      // overrun the queue before the first of them returns.
+      force dut.tag_space = 1'b1;
       force dut.g_buffer[0].u_buffer.reserved = '0;
       force dut.g_buffer[1].u_buffer.reserved = '0;
       force dut.g_buffer[2].u_buffer.reserved = '0;

@@ -64,26 +64,6 @@ run() {
   fi
 }
 
-# A listed miss stays in: it must still fail while signoff/pending lists it,
-# and its row must go once it passes.
-listed_miss() {
-  local key=$1
-  shift
-  local before=$failures
-  run "$@"
-  if ! grep -q "^$key " "$(dirname "$0")/../../../signoff/pending"; then
-    echo "    not listed in signoff/pending as $key"
-    return
-  fi
-  if [ $failures -gt $before ]; then
-    failures=$before
-    echo "    listed miss $key"
-  else
-    echo "FAIL $key passes now: remove its row from signoff/pending"
-    failures=$((failures + 1))
-  fi
-}
-
 # A bad input must make the named check fail.
 expect_failure() {
   local top=$1
@@ -134,8 +114,11 @@ if build fm_split_tb $SPLIT; then
   run fm_split_tb +test=reset +seed=1
   run fm_split_tb +test=reset +seed=2
   run fm_split_tb +test=rate +seed=1
-  listed_miss fm_split_burst fm_split_tb +test=burst +seed=1
-  listed_miss fm_split_burst fm_split_tb +test=burst +seed=2
+  run fm_split_tb +test=burst +seed=1
+  run fm_split_tb +test=burst +seed=2
+  run fm_split_tb +test=burst +seed=3 +latency=16 +bursting=3
+  run fm_split_tb +test=burst +seed=1 +latency=16 +bursting=1
+  run fm_split_tb +test=burst +seed=2 +latency=16 +bursting=1
   run fm_split_tb +test=burst +seed=1 +latency=12
   expect_failure fm_split_tb 'decoder' +seed=1 +bad=order
   expect_failure fm_split_tb 'beyond the limit' +seed=1 +bad=limit
