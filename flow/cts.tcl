@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/adopt_cells.tcl
 set results $::env(RESULTS)
 set reports $::env(REPORTS)
 
@@ -359,6 +360,7 @@ report_clock_latency -digits 3
 # SETUP
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+adopt_added_cells
 detailed_placement
 
 # HOLD
@@ -372,6 +374,7 @@ foreach sdc [list $func_sdc $shift_sdc] {
     read_sdc $sdc
     estimate_parasitics -placement
     repair_timing -hold -hold_margin $hold_margin
+    adopt_added_cells
     detailed_placement
 }
 delete_clock [all_clocks]

@@ -12,6 +12,8 @@ set_thread_count $place_threads
 source flow/engine_padding.tcl
 
 # LEGALIZATION
+source flow/adopt_cells.tcl
+adopt_added_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose

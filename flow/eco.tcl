@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/adopt_cells.tcl
 set results $::env(RESULTS)
 set reports $::env(REPORTS)
 
@@ -76,6 +77,7 @@ if {[llength $before] || $markers} {
     delete_clock [all_clocks]
     read_sdc $func_sdc
     set_dont_use $hold_cells
+    adopt_added_cells
     detailed_placement
     foreach name $locked {
         set inst [$block findInst $name]

@@ -1,4 +1,5 @@
 source flow/settings.tcl
+source flow/adopt_cells.tcl
 set results $::env(RESULTS)
 set reports $::env(REPORTS)
 
@@ -41,11 +42,13 @@ foreach sdc [list $func_sdc $shift_sdc] {
 delete_clock [all_clocks]
 read_sdc $func_sdc
 set_dont_use $hold_cells
+adopt_added_cells
 detailed_placement
 global_route -end_incremental
 
 # ANTENNAS
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
+adopt_added_cells
 detailed_placement
 global_connect
 check_placement
