@@ -56,3 +56,19 @@ define equivalence
 	    || { tail -30 equivalence.log; exit 1; }
 	tail -3 $(EQUIV_DIR)/equivalence.log
 endef
+
+# handoff_stage SCRIPT LOG CORNER [MODE]: one corner's step of the hand-off
+# views
+define handoff_stage
+	mkdir -p $(RESULTS)/handoff $(REPORTS)
+	RESULTS=$(RESULTS) REPORTS=$(REPORTS) CORNER=$(3) MODE=$(4) \
+	    $(LAYOUT_TOOL) -exit $(1) > $(REPORTS)/$(2).log 2>&1 \
+	    || { tail -20 $(REPORTS)/$(2).log; exit 1; }
+endef
+
+# handoff_check SCRIPT LOG CORNER: flat timing of the routed netlist at one
+# corner, for the comparison with the timing model
+define handoff_check
+	RESULTS=$(RESULTS) REPORTS=$(REPORTS) CORNER=$(3) \
+	    $(LAYOUT_TOOL) -exit $(1) > $(REPORTS)/$(2).log 2>&1
+endef
