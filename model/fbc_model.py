@@ -22,6 +22,8 @@ ADDRESS_BITS = 18
 G_SPACING = 1
 RB_SPACING = 2
 
+REVISIONS = ("base", "final")
+
 
 def clamp(value):
     return min(max(value, 0), MAX_VALUE)
@@ -81,7 +83,14 @@ def dequantize(q, p, k):
 
 
 # PREDICTION
-def predict(recon, above, x, spacing):
+def mean_candidate(upper_far_left, upper_left, upper_right, upper_far_right):
+    """Quotient of the final revision's interpolation, unclamped (-128 to 1151)."""
+    inner = upper_left + upper_right
+    outer = upper_far_left + upper_far_right
+    return (9 * inner - outer + 8) >> 4
+
+
+def predict(recon, above, x, spacing, revision="base"):
     def upper(i):
         if above is None or i < 0 or i >= SEGMENT_PIXELS:
             return OUTSIDE
@@ -96,6 +105,18 @@ def predict(recon, above, x, spacing):
     gradient_left = abs(upper_left - upper_far_left)
     gradient_centre = abs(upper_right - upper_left)
     gradient_right = abs(upper_far_right - upper_right)
+
+    # The mean candidate is used only where UR lies inside the segment. At
+    # x = 359 both outer samples on the right are substitutes and the mean
+    # would be pulled towards 512.
+    if revision == "final" and x + 1 < SEGMENT_PIXELS:
+        bend = (upper_left - upper_far_left) - (upper_far_right - upper_right)
+        if -gradient_centre < bend < gradient_centre:
+            mean = mean_candidate(upper_far_left, upper_left, upper_right, upper_far_right)
+            if not min(upper_left, upper_right) <= mean <= max(upper_left, upper_right):
+                raise ArithmeticError("mean candidate %d outside UL %d and UR %d at x = %d"
+                                      % (mean, upper_left, upper_right, x))
+            return mean
 
     if gradient_centre <= gradient_left and gradient_centre <= gradient_right:
         return left
@@ -163,8 +184,9 @@ def signed(field, bits):
 
 
 # ENCODER
-def encode_segment(g_line, rb_line, above=None):
+def encode_segment(g_line, rb_line, above=None, revision="base"):
     """Code one segment line; above is the (G, R/B) reconstruction of the line above or None."""
+    assert revision in REVISIONS, revision
     g_above, rb_above = above if above is not None else (None, None)
     g_recon = [0] * SEGMENT_PIXELS
     rb_recon = [0] * SEGMENT_PIXELS
@@ -176,10 +198,10 @@ def encode_segment(g_line, rb_line, above=None):
         g_codes, rb_codes = [], []
 
         for x in range(GROUP_PIXELS * group, GROUP_PIXELS * (group + 1)):
-            p = predict(g_recon, g_above, x, G_SPACING)
+            p = predict(g_recon, g_above, x, G_SPACING, revision)
             q, g_recon[x] = quantize(g_line[x], p, k)
             g_codes.append(q)
-            p = predict(rb_recon, rb_above, x, RB_SPACING)
+            p = predict(rb_recon, rb_above, x, RB_SPACING, revision)
             q, rb_recon[x] = quantize(rb_line[x], p, k)
             rb_codes.append(q)
 
@@ -209,8 +231,9 @@ def stream_words(stream, bits_per_word, count):
 
 
 # DECODER
-def decode_segment(words, start=0, above=None):
+def decode_segment(words, start=0, above=None, revision="base"):
     """Decode the record at words[start] (32-bit words); returns the reconstruction and the next word index."""
+    assert revision in REVISIONS, revision
     g_above, rb_above = above if above is not None else (None, None)
     g_recon = [0] * SEGMENT_PIXELS
     rb_recon = [0] * SEGMENT_PIXELS
@@ -235,8 +258,8 @@ def decode_segment(words, start=0, above=None):
 
         for i in range(GROUP_PIXELS):
             x = GROUP_PIXELS * group + i
-            g_recon[x] = dequantize(g_codes[i], predict(g_recon, g_above, x, G_SPACING), k)
-            rb_recon[x] = dequantize(rb_codes[i], predict(rb_recon, rb_above, x, RB_SPACING), k)
+            g_recon[x] = dequantize(g_codes[i], predict(g_recon, g_above, x, G_SPACING, revision), k)
+            rb_recon[x] = dequantize(rb_codes[i], predict(rb_recon, rb_above, x, RB_SPACING, revision), k)
 
     return {"recon": (g_recon, rb_recon), "next": reader.end(), "highest": reader.highest,
             "cut": cut}
@@ -270,14 +293,14 @@ def word_address(base, y, s, n):
     return (base + LINE_WORDS128 * y + RECORD_WORDS128 * s + n) % (1 << ADDRESS_BITS)
 
 
-def encode_frame(lines):
+def encode_frame(lines, revision="base"):
     """Returns the 128-bit words (index 87y + 29s + n), the reconstruction and the record results."""
     words, recon, records = [], [], []
     above = [None] * SEGMENTS
     for line in lines:
         planes = []
         for s, (g_plane, rb_plane) in enumerate(split_line(line)):
-            record = encode_segment(g_plane, rb_plane, above[s])
+            record = encode_segment(g_plane, rb_plane, above[s], revision)
             words.extend(stream_words(record["stream"], 128, RECORD_WORDS128))
             above[s] = record["recon"]
             planes.append(record["recon"])
@@ -286,7 +309,7 @@ def encode_frame(lines):
     return words, recon, records
 
 
-def decode_frame(words128, line_count):
+def decode_frame(words128, line_count, revision="base"):
     words = []
     for word in words128[:line_count * LINE_WORDS128]:
         words.extend(stream_words(word, 32, 4))
@@ -297,7 +320,7 @@ def decode_frame(words128, line_count):
     for _ in range(line_count):
         planes = []
         for s in range(SEGMENTS):
-            result = decode_segment(words, position, above[s])
+            result = decode_segment(words, position, above[s], revision)
             position = result["next"]
             above[s] = result["recon"]
             planes.append(result["recon"])

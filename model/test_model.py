@@ -15,14 +15,16 @@ def test(function):
     return function
 
 
-def encoded_cases():
+def encoded_cases(revision="base"):
     if not hasattr(encoded_cases, "results"):
+        encoded_cases.results = {}
+    if revision not in encoded_cases.results:
         results = {}
         for name, picture in make_cases.CASES:
-            frame = picture()
-            results[name] = (frame,) + model.encode_frame(frame)
-        encoded_cases.results = results
-    return encoded_cases.results
+            frame = picture(revision)
+            results[name] = (frame,) + model.encode_frame(frame, revision)
+        encoded_cases.results[revision] = results
+    return encoded_cases.results[revision]
 
 
 def read_hex(path):
@@ -77,6 +79,214 @@ def prediction_choice():
     assert model.predict(recon, None, 5, model.G_SPACING) == 7
 
 
+# FINAL REVISION
+def mean_reference(upper_far_left, upper_left, upper_right, upper_far_right):
+    # The 13-bit form of the candidate, as the predictor builds it from the
+    # differences of the outer gradients.
+    inner = upper_left + upper_right
+    bend = (upper_left - upper_far_left) - (upper_far_right - upper_right)
+    quotient = (inner + (bend >> 3) + 1) >> 1
+    assert -128 <= quotient <= 1151
+    return quotient
+
+
+@test
+def mean_candidate_values():
+    assert model.mean_candidate(0, 0, 0, 0) == 0
+    assert model.mean_candidate(1023, 1023, 1023, 1023) == 1023
+    assert model.mean_candidate(512, 512, 512, 512) == 512
+
+    # The quotient is not clamped, and its ends lie outside the sample range
+    assert model.mean_candidate(0, 1023, 1023, 0) == 1151
+    assert model.mean_candidate(1023, 0, 0, 1023) == -128
+    assert model.mean_candidate(1023, 0, 1, 1023) == -127
+    assert model.mean_candidate(0, 1023, 1000, 0) == 1138
+
+    # Straight line above gives the plain mean
+    assert model.mean_candidate(100, 200, 300, 400) == 250
+    assert model.mean_candidate(400, 300, 200, 100) == 250
+
+    # Halves round upward, other fractions to the nearest
+    assert model.mean_candidate(32, 4, 4, 32) == 1
+    assert model.mean_candidate(33, 4, 4, 32) == 0
+    assert model.mean_candidate(0, 0, 1, 0) == 1
+    assert model.mean_candidate(0, 0, 1, 5) == 0
+    assert model.mean_candidate(0, 100, 101, 0) == 113
+
+
+@test
+def mean_candidate_short_form():
+    # Every sum of the inner and of the outer pair, about 4.2 million points.
+    for inner in range(2047):
+        upper_left = min(inner, 1023)
+        upper_right = inner - upper_left
+        for outer in range(2047):
+            far_left = min(outer, 1023)
+            far_right = outer - far_left
+            assert model.mean_candidate(far_left, upper_left, upper_right, far_right) == \
+                mean_reference(far_left, upper_left, upper_right, far_right), (inner, outer)
+
+
+def plane_above(values, x, spacing):
+    """Line above with ULL, UL, UR, URR of position x set to values and 512 elsewhere."""
+    above = [512] * model.SEGMENT_PIXELS
+    for offset, value in zip((-1 - spacing, -1, 1, 1 + spacing), values):
+        if 0 <= x + offset < model.SEGMENT_PIXELS:
+            above[x + offset] = value
+    return above
+
+
+@test
+def final_choice_order():
+    recon = [7] * model.SEGMENT_PIXELS
+    for spacing in (model.G_SPACING, model.RB_SPACING):
+        def final(values):
+            return model.predict(recon, plane_above(values, 20, spacing), 20, spacing, "final")
+
+        def base(values):
+            return model.predict(recon, plane_above(values, 20, spacing), 20, spacing)
+
+        # Straight slope: mean ahead of L and of the diagonals
+        assert final((100, 200, 300, 400)) == 250
+        assert base((100, 200, 300, 400)) == 7
+
+        # Edge between UL and UR with flat sides: gd = 0 < gc
+        assert final((0, 0, 1000, 1000)) == 500
+        assert base((0, 0, 1000, 1000)) == 0
+
+        # bend equal to gc leaves the base order: bend = -10, gc = 10, gl = 0, gr = 10
+        assert final((100, 100, 110, 120)) == 100
+        # bend one inside gc: bend = -9, gc = 10
+        assert final((100, 100, 110, 119)) == model.mean_candidate(100, 100, 110, 119) == 104
+        # The same on the other side: bend = 10 and 9
+        assert final((90, 100, 110, 110)) == base((90, 100, 110, 110)) == 110
+        assert final((91, 100, 110, 110)) == model.mean_candidate(91, 100, 110, 110) == 106
+
+        # Flat across the sample: gc = 0, so L
+        assert final((0, 300, 300, 0)) == 7
+        assert final((300, 300, 300, 300)) == 7
+
+        # Edge beside the sample: gd = 500 > gc = 20, base order picks UR
+        assert final((0, 500, 520, 520)) == base((0, 500, 520, 520)) == 520
+        # gd > gc with gl <= gr picks UL
+        assert final((510, 500, 520, 1020)) == base((510, 500, 520, 1020)) == 500
+
+
+@test
+def final_candidate_between_diagonals():
+    rng = random.Random(17)
+    corners = [0, 1, 2, 511, 512, 1021, 1022, 1023]
+    points = [(a, b, c, d) for a in corners for b in corners for c in corners for d in corners]
+    points += [tuple(rng.randrange(1024) for _ in range(4)) for _ in range(100000)]
+    chosen = 0
+    for values in points:
+        far_left, upper_left, upper_right, far_right = values
+        gradient_centre = abs(upper_right - upper_left)
+        # Two compares on the bend and its negation, as the predictor makes them
+        bend_down = (upper_left - far_left) - (far_right - upper_right)
+        bend_up = (far_right - upper_right) - (upper_left - far_left)
+        inside = bend_down < gradient_centre and bend_up < gradient_centre
+        assert inside == (abs(upper_left + upper_right - far_left - far_right) < gradient_centre), values
+        if not inside:
+            continue
+        chosen += 1
+        quotient = model.mean_candidate(*values)
+        assert min(upper_left, upper_right) <= quotient <= max(upper_left, upper_right), values
+        above = plane_above(values, 20, model.G_SPACING)
+        assert model.predict([7] * model.SEGMENT_PIXELS, above, 20, model.G_SPACING, "final") == quotient
+    assert chosen > 10000, chosen
+
+
+@test
+def final_candidate_check_raises():
+    # A candidate outside UL and UR must stop the model, not be predicted.
+    above = plane_above((100, 200, 300, 400), 20, model.G_SPACING)
+    recon = [7] * model.SEGMENT_PIXELS
+    proper = model.mean_candidate
+    model.mean_candidate = lambda far_left, left, right, far_right: left + right
+    try:
+        model.predict(recon, above, 20, model.G_SPACING, "final")
+    except ArithmeticError:
+        pass
+    else:
+        raise AssertionError("candidate outside the diagonals accepted")
+    finally:
+        model.mean_candidate = proper
+    assert model.predict(recon, above, 20, model.G_SPACING, "final") == 250
+
+
+@test
+def final_segment_edges():
+    recon = [7] * model.SEGMENT_PIXELS
+    for spacing in (model.G_SPACING, model.RB_SPACING):
+        # Line 0: L everywhere, 512 where L is outside
+        for x in range(model.SEGMENT_PIXELS):
+            expected = 7 if x >= spacing else 512
+            assert model.predict(recon, None, x, spacing, "final") == expected, (spacing, x)
+
+        # x = 0: D if gr < gc, else 512
+        above = plane_above((0, 0, 600, 620), 0, spacing)
+        assert model.predict(recon, above, 0, spacing, "final") == model.mean_candidate(512, 512, 600, 620)
+        above = plane_above((0, 0, 600, 700), 0, spacing)
+        assert model.predict(recon, above, 0, spacing, "final") == 512
+        above = plane_above((0, 0, 512, 900), 0, spacing)
+        assert model.predict(recon, above, 0, spacing, "final") == 512
+
+        # x = 359 chooses as the base revision: L if UL = 512, else UL if
+        # UL = ULL, else 512
+        for values in ((620, 600, 0, 0), (700, 600, 0, 0), (900, 512, 0, 0), (1000, 1000, 0, 0)):
+            above = plane_above(values, 359, spacing)
+            assert model.predict(recon, above, 359, spacing, "final") == \
+                model.predict(recon, above, 359, spacing), (spacing, values)
+        assert model.predict(recon, plane_above((620, 600, 0, 0), 359, spacing), 359, spacing, "final") == 512
+        assert model.predict(recon, plane_above((900, 512, 0, 0), 359, spacing), 359, spacing, "final") == 7
+        assert model.predict(recon, plane_above((600, 600, 0, 0), 359, spacing), 359, spacing, "final") == 600
+
+        # A flat line above at 1000: the mean would give 756 at x = 359, UL is exact
+        level = [1000] * model.SEGMENT_PIXELS
+        assert model.predict(recon, level, 359, spacing, "final") == 1000
+        assert model.predict(recon, level, 0, spacing, "final") == 756
+        assert model.predict(recon, level, 180, spacing, "final") == 7
+
+        # x = 1 and 358: only the outer sample is a substitute, and D is chosen
+        # only because it reads as 512
+        above = plane_above((0, 520, 600, 680), 1, spacing)
+        assert model.predict(recon, above, 1, spacing, "final") == model.mean_candidate(512, 520, 600, 680) == 556
+        above = plane_above((680, 600, 520, 0), 358, spacing)
+        assert model.predict(recon, above, 358, spacing, "final") == model.mean_candidate(680, 600, 520, 512) == 556
+        above = plane_above((680, 600, 520, 0), 358, spacing)
+        assert model.predict(recon, above, 358, spacing) == 520
+
+    # R/B x = 2 and 357 still read a substitute, G does not
+    above = plane_above((0, 520, 600, 680), 2, model.RB_SPACING)
+    assert model.predict(recon, above, 2, model.RB_SPACING, "final") == 556
+    above = plane_above((680, 600, 520, 0), 357, model.RB_SPACING)
+    assert model.predict(recon, above, 357, model.RB_SPACING, "final") == 556
+    above = plane_above((0, 520, 600, 680), 2, model.G_SPACING)
+    assert model.predict(recon, above, 2, model.G_SPACING, "final") == 7
+    above = plane_above((680, 600, 520, 0), 357, model.G_SPACING)
+    assert model.predict(recon, above, 357, model.G_SPACING, "final") == 7
+
+
+@test
+def revision_switch():
+    rng = random.Random(29)
+    g_plane = [rng.randrange(1024) for _ in range(model.SEGMENT_PIXELS)]
+    rb_plane = [rng.randrange(1024) for _ in range(model.SEGMENT_PIXELS)]
+    first = model.encode_segment(g_plane, rb_plane)
+    assert model.encode_segment(g_plane, rb_plane, revision="base") == first
+    second = model.encode_segment(g_plane, rb_plane, first["recon"], "final")
+    assert second != model.encode_segment(g_plane, rb_plane, first["recon"])
+    words = model.stream_words(second["stream"], 32, model.RECORD_WORDS32)
+    assert model.decode_segment(words, 0, first["recon"], "final")["recon"] == second["recon"]
+    try:
+        model.encode_segment(g_plane, rb_plane, revision="other")
+    except AssertionError:
+        pass
+    else:
+        raise AssertionError("unknown revision accepted")
+
+
 @test
 def known_record():
     g_plane = [512] * model.SEGMENT_PIXELS
@@ -97,15 +307,17 @@ def frame_address():
 # CASES
 @test
 def cases_round_trip():
-    for name, (frame, words, recon, records) in encoded_cases().items():
-        assert model.decode_frame(words, make_cases.LINES) == recon, name
+    for revision in model.REVISIONS:
+        for name, (frame, words, recon, records) in encoded_cases(revision).items():
+            assert model.decode_frame(words, make_cases.LINES, revision) == recon, (revision, name)
 
 
 @test
 def cases_within_record():
-    for name, (frame, words, recon, records) in encoded_cases().items():
-        largest = max(record["bits"] for record in records)
-        assert largest <= model.RECORD_BITS, (name, largest)
+    for revision in model.REVISIONS:
+        for name, (frame, words, recon, records) in encoded_cases(revision).items():
+            largest = max(record["bits"] for record in records)
+            assert largest <= model.RECORD_BITS, (revision, name, largest)
 
 
 @test
@@ -118,30 +330,61 @@ def full_scale_segment_within_record():
 
 @test
 def steps_reach_every_chosen_k():
-    frame, words, recon, records = encoded_cases()["steps"]
-    seen = {k for record in records for k in record["steps"]}
-    missing = sorted(set(range(model.MAX_STEP + 1)) - {1} - seen)
-    assert not missing, "k never chosen: %s" % missing
+    for revision in model.REVISIONS:
+        frame, words, recon, records = encoded_cases(revision)["steps"]
+        seen = {k for record in records for k in record["steps"]}
+        missing = sorted(set(range(model.MAX_STEP + 1)) - {1} - seen)
+        assert not missing, "%s: k never chosen: %s" % (revision, missing)
 
 
 @test
 def step_one_never_chosen():
     assert model.W[1] == model.W[0]
-    for name, (frame, words, recon, records) in encoded_cases().items():
-        seen = {k for record in records for k in record["steps"]}
-        assert 1 not in seen, name
+    for revision in model.REVISIONS:
+        for name, (frame, words, recon, records) in encoded_cases(revision).items():
+            seen = {k for record in records for k in record["steps"]}
+            assert 1 not in seen, (revision, name)
 
 
 @test
 def case_files_current():
-    for name, (frame, words, recon, records) in encoded_cases().items():
+    for revision in model.REVISIONS:
+        for name, (frame, words, recon, records) in encoded_cases(revision).items():
+            prefix = os.path.join(make_cases.CASE_DIRS[revision], name)
+            assert read_hex(prefix + ".pix.hex") == [int(b, 16) for b in make_cases.beat_lines(frame)], (revision, name)
+            assert read_hex(prefix + ".out.hex") == [int(b, 16) for b in make_cases.beat_lines(recon)], (revision, name)
+            assert read_hex(prefix + ".rec.hex") == words, (revision, name)
+            assert read_hex(prefix + ".bits.hex") == [record["bits"] for record in records], (revision, name)
+        ones = read_hex(os.path.join(make_cases.CASE_DIRS[revision], "ones.rec.hex"))
+        assert ones == [(1 << 128) - 1] * (make_cases.LINES * model.LINE_WORDS128), revision
+
+
+@test
+def case_file_headers():
+    for revision in model.REVISIONS:
+        for name in os.listdir(make_cases.CASE_DIRS[revision]):
+            path = os.path.join(make_cases.CASE_DIRS[revision], name)
+            if name.endswith(".hex"):
+                with open(path) as handle:
+                    assert handle.readline() == make_cases.HEADERS[revision], path
+
+
+@test
+def base_cases_unchanged_by_switch():
+    # The base cases stand in the repository and this compares against them, so
+    # a change to the base revision shows up here as well as in case_files_current.
+    for name, (frame, words, recon, records) in encoded_cases("base").items():
+        assert model.encode_frame(frame)[0] == words, name
         prefix = os.path.join(make_cases.CASE_DIR, name)
-        assert read_hex(prefix + ".pix.hex") == [int(b, 16) for b in make_cases.beat_lines(frame)], name
-        assert read_hex(prefix + ".out.hex") == [int(b, 16) for b in make_cases.beat_lines(recon)], name
         assert read_hex(prefix + ".rec.hex") == words, name
-        assert read_hex(prefix + ".bits.hex") == [record["bits"] for record in records], name
-    ones = read_hex(os.path.join(make_cases.CASE_DIR, "ones.rec.hex"))
-    assert ones == [(1 << 128) - 1] * (make_cases.LINES * model.LINE_WORDS128)
+
+
+@test
+def final_first_line_as_base():
+    line_words = model.LINE_WORDS128
+    for name, (frame, words, recon, records) in encoded_cases("final").items():
+        base_words = encoded_cases("base")[name][1]
+        assert words[:line_words] == base_words[:line_words], name
 
 
 # RECORDS THE ENCODER DID NOT WRITE
@@ -152,8 +395,10 @@ def all_ones_record():
     assert result["next"] == 116, result["next"]
     assert result["highest"] < model.RECORD_BITS
     assert result["cut"]
-    lines = model.decode_frame([(1 << 128) - 1] * (make_cases.LINES * model.LINE_WORDS128), make_cases.LINES)
-    assert len(lines) == make_cases.LINES
+    for revision in model.REVISIONS:
+        lines = model.decode_frame([(1 << 128) - 1] * (make_cases.LINES * model.LINE_WORDS128),
+                                   make_cases.LINES, revision)
+        assert len(lines) == make_cases.LINES
 
 
 def full_groups(count, lead=0):
