@@ -10,7 +10,7 @@ work=$out.new
 
 rm -rf "$work"
 mkdir -p "$work"
-cp -r rtl tb tests tools design.json "$work"/
+cp -r rtl tb tests tools model design.json "$work"/
 (cd "$work" && patch -p1 --quiet --forward --no-backup-if-mismatch < "$patch_file")
 
 python3 - "$work" "$out" <<'PY'
