@@ -210,8 +210,7 @@ The frame-memory controller must keep this contract:
 * It holds every word that the region can reach, which is ``FM_BASE`` to
   ``FM_BASE + 87 LINE_COUNT - 1`` modulo ``2^18``.
 
-The block never has more than twelve reads outstanding (four words of
-buffer for each decoder).
+The block never has more than twelve reads outstanding.
 
 AHB-Lite port
 -------------

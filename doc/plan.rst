@@ -69,6 +69,7 @@ and the prediction ``p`` is chosen in this order:
 The choice and the diagonal candidate use only the line above, so they are
 computed a cycle ahead. Inside the loop only a 2:1 multiplexer remains,
 between the reconstruction just made (``L``) and the precomputed diagonal.
+The final revision adds a fourth candidate to this choice (Final revision).
 
 Substitutes
 ~~~~~~~~~~~
@@ -84,6 +85,157 @@ covers:
 Segments never read each other's samples. The left registers are loaded
 with 512 at the start of every line in both directions, so that nothing is
 carried over from an earlier line or frame.
+
+Final revision
+--------------
+
+The final revision adds a fourth candidate ``D``, the gradient-adjusted
+mean of ``UL`` and ``UR``, to the prediction of both planes in every
+encoder and decoder. Everything else in this specification holds for both
+revisions, and the base revision is built and shipped as it stands.
+Records of one revision do not decode correctly in the other, but the
+encoders and decoders of one block are always of the same revision.
+
+Candidate
+~~~~~~~~~
+
+``D`` is a four-tap interpolation of the line above at the sample's
+position, formed from the same four samples as the gradients:
+
+    ``D = (9 (UL + UR) - (ULL + URR) + 8) >>> 4``
+
+This is the mean of ``UL`` and ``UR`` corrected by one sixteenth of the
+difference of the outer gradients. Where the line above is straight over
+the four samples the correction is zero and ``D`` is the plain mean. Where
+it bends, ``D`` follows the bend. For R/B, whose four samples are evenly
+spaced, it is the cubic through them, and G uses the same taps. The ``+ 8``
+and the arithmetic shift round halves upward.
+
+The predictor builds ``D`` from the two outer differences that it already
+forms for ``gl`` and ``gr``. Every intermediate is exact at these widths:
+
+==========  ============================  ===============  ===========================
+term        value                         range            width
+==========  ============================  ===============  ===========================
+inner       ``UL + UR``                   0 to 2046        11 bits unsigned
+sl          ``UL - ULL``                  -1023 to 1023    11 bits two's complement
+sr          ``URR - UR``                  -1023 to 1023    11 bits two's complement
+bend        ``sl - sr``                   -2046 to 2046    12 bits two's complement
+quotient    ``(inner + (bend >>> 3)       -128 to 1151     12 bits two's complement
+            + 1) >>> 1``
+==========  ============================  ===============  ===========================
+
+The quotient equals the formula above for every input, with a 13-bit adder
+and the ``+ 1`` as its carry in. ``D`` is the quotient itself and is used
+only where it is chosen. There it lies between ``UL`` and ``UR`` (below), so
+the predictor takes its low 10 bits and has no clamp.
+
+Choice
+~~~~~~
+
+The new selector term is the bend, the change of slope across the sample
+on the line above. The prediction ``p`` is chosen in this order:
+
+1. ``D`` if ``x <= 358`` and ``-gc < bend < gc`` (the line above changes
+   across the sample by more than its slope changes there),
+2. ``L`` if ``gc <= gl`` and ``gc <= gr``,
+3. ``UL`` if ``gl <= gr``,
+4. ``UR``.
+
+Steps 2 to 4 are the base revision's order. A bend of exactly ``gc`` or
+``-gc`` does not choose ``D``, and because step 1 needs ``gc >= 1``, a line
+above that is flat across the sample still leaves the choice to ``L``.
+
+The predictor tests the bend with two compares in parallel, ``bend < gc``
+and ``sr - sl < gc``. The second difference is formed beside the first from
+the same two terms, so neither compare waits for a negation.
+
+Whenever ``D`` is chosen it lies between ``UL`` and ``UR``, both included.
+The quotient is ``sum >>> 4`` with ``sum = 8 inner + bend + 8``. With
+``lo`` and ``hi`` the smaller and larger of the two, ``sum`` can be written
+as ``16 lo + 8 gc + bend + 8`` or as ``16 hi - 8 gc + bend + 8``. Because
+``|bend| <= gc - 1`` and ``gc >= 1``, the first is above ``16 lo`` and the
+second at most ``16 hi``. The reference model stops with an error if a
+chosen ``D`` ever falls outside, and an assertion in the predictor checks
+the same in simulation.
+
+Edges and the first line
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``D`` reads the same four samples as the gradients, so the substitutes
+rule (Substitutes) covers it. At ``x = 359`` both right-hand samples are
+substitutes, and ``D`` would be pulled towards 512 even where the line
+above is smooth (1000 across the line above gives 756 instead of ``UL =
+1000``). Step 1 therefore needs ``UR`` inside the segment, which is
+``x <= 358`` in both planes because ``UR`` is ``U(x+1)`` in both.
+
+==============  ============================  ================================
+position        reads as 512                  prediction
+==============  ============================  ================================
+line 0          every ``U(i)``                ``L`` at every x, as in the base
+                                              revision (``gc = 0``)
+x = 0           ``ULL``, ``UL``, ``L``        ``D`` if ``gr < gc``, else 512
+x = 1           ``ULL``, and ``L`` for R/B    the rule above
+x = 2           ``ULL`` for R/B               the rule above
+x = 357         ``URR`` for R/B               the rule above
+x = 358         ``URR``                       the rule above
+x = 359         ``UR``, ``URR``               as in the base revision: ``L``
+                                              if ``UL = 512``, else ``UL`` if
+                                              ``UL = ULL``, else 512
+==============  ============================  ================================
+
+At ``x = 0`` the substitutes make ``gl = 0`` and ``|bend| = gr``. Line 0 of
+every frame is coded exactly as in the base revision, so its records are
+the same in both.
+
+Loop and budget
+~~~~~~~~~~~~~~~
+
+``D`` and the choice use only the line above, like the base revision's
+diagonal, and are computed in the predictor's own stage a cycle before the
+sample enters the loop. The predictor still delivers one registered
+candidate (``UL``, ``UR`` or ``D``) and the select bit for ``L``, so the
+loop keeps its 2:1 multiplexer, the G loop stays at one cycle and the R/B
+loop at two. The line-buffer window, which already tracks the sample's
+position for the substitutes, tells the predictor whether ``UR`` lies
+inside the segment. The predictor stage grows by the bend and its
+negation, the two compares beside the 13-bit adder, and a third input on
+the candidate multiplexer.
+
+``W(k)`` follows from ``r`` in -1023 to 1023, which holds for every
+prediction in 0 to 1023, and a chosen ``D`` always lies in that range. The
+group worst case, the rate control, the 3,600-bit record and the 12-bit
+reconstruction are therefore unchanged, and so is the decoding of records
+the encoder did not write.
+
+Size and ports
+~~~~~~~~~~~~~~
+
+Each engine has two predictors, one for each plane, so the six engines
+have twelve. We estimate the new terms at about 300 cells a predictor:
+
+* the inner sum (11 bits),
+* the bend and its negation from the outer differences (two of 12 bits),
+* the two compares with ``gc`` (12 bits each),
+* the quotient adder (13 bits, of which the low 11 are used),
+* the third candidate input (10 bits) and the position compare.
+
+That is about 3,600 cells and 70,000 um2 in all, about 8% of the engines'
+logic. Synthesis of the final RTL (``make synth`` settings, slow corner)
+gives 69,652 cells and 2,475,315 um2 against the base revision's 67,149
+cells and 2,448,181 um2. The twelve predictors thus add about 2,500 cells
+(about 210 each) and 27,100 um2 and no register. The core outside the
+SRAMs then goes from 50.9% to about 52% used, inside the 55% expected for
+the final revision, and the bands stay below about 70% (Floorplan).
+
+Nothing at the block's boundary changes. The final revision has the same
+ports, pins, outline, SRAMs, clocks, resets, scan ports and register map.
+The ID register reads 0x46424331 in both revisions, so software cannot
+tell them apart.
+
+The reference model takes the revision as an argument (``base`` or
+``final``), and model/make_cases.py writes the final revision's cases to
+tests/cases/final/ under the base cases' names.
 
 Quantization and reconstruction
 -------------------------------
@@ -198,8 +350,24 @@ Frame memory
   word in each cycle in which ``fm_rd_data_valid`` is high, 1 to 16 cycles
   after the request's transfer, with no backpressure. A read accepted after
   a write of the same word returns the written data.
-* The split never has more reads outstanding than it has buffer space for
-  (four 128-bit words per decoder).
+* The split requests a word for a decoder only while that decoder has a
+  free slot for it (five 128-bit slots per decoder), and never has more than
+  twelve reads outstanding.
+
+The slot count follows from the densest read burst, in which a decoder takes
+25 bits a cycle for about 112 cycles. A slot is reloaded about 20 cycles
+after it is released (the credit update, the request stage, 16 cycles of
+latency, the return register and the load), and it holds its word for a few
+cycles more while the four 32-bit parts are delivered. Four slots therefore
+fed about 23 bits a cycle and let a decoder stall 8 to 11 cycles in the
+burst. Five slots feed about 27 bits a cycle with all three decoders reading at
+once (split unit testbench, rate run), and no decoder stalls in the burst.
+
+Fifteen slots can hold more reads than the twelve that the interface
+allows, so the split also holds requests back while its queue of twelve
+return tags is full. A tag lives from the request to the cycle after the
+return, 18 cycles at the 16-cycle latency, so twelve tags carry 0.67 reads a
+cycle against the 0.59 of three decoders at 25 bits a cycle.
 
 Frame sequencing
 ----------------
@@ -264,7 +432,7 @@ fbc_encoder         3       line-buffer window, predictor, G loop (one cycle),
                             packer to 32-bit words
 fbc_fm_merge        1       128-bit assembly per encoder, write addresses, round
                             robin, registered write channel
-fbc_fm_split        1       read requests on credits, return order tags, four
+fbc_fm_split        1       read requests on credits, return order tags, five
                             128-bit words of buffer per decoder loaded through
                             clock gates, 32-bit delivery, frame interlock, drop
                             window after reset
@@ -303,7 +471,7 @@ unit                 copies  cells each  plan estimate
 fbc_encoder          3       5,860       4,000
 fbc_decoder          3       9,010       4,200
 fbc_fm_merge         1       9,648       2,000
-fbc_fm_split         1       5,424       2,600
+fbc_fm_split         1       6,250       2,600
 fbc_collector        1       2,799       400
 fbc_distributor      1       1,264       400
 fbc_ctrl             1       1,566       500
@@ -319,6 +487,13 @@ a line within the period. ENGINES stays at 3, because a 60-bit beat feeds
 exactly three segments. The planned size is therefore about 66,000 cells;
 the limits' planned size of 62,000 stands and the size check allows 1.5
 times that.
+
+The split's figure is from a synthesis of the split alone after its fifth
+read slot per decoder was added (Frame memory). Alone it grew from 5,407 to
+6,250 cells (5,424 in the first synthesis of the whole RTL), so the block
+is about 840 cells larger than the total above. With every flop at the size
+of its scan twin, the split's area grows by about 29,000 um2, which the
+floorplan's figures below do not yet include.
 
 Internal interfaces
 ~~~~~~~~~~~~~~~~~~~
@@ -401,11 +576,12 @@ hclk       hclk        20 ns    40 ns    fbc_ahb_regs
 Floorplan
 ---------
 
-The outline follows from the synthesized netlist, with every flop counted
-at the size of its scan twin (1,512,322 um2 of standard cells, of which the
-encoders take 362,064, the decoders 511,269, the merge 318,208 and the
-split 165,129). At 51% of the core outside the SRAMs and with the twelve
-SRAMs (96,267 um2 each) the core is 4.12 mm2, and at 2:1 that gives:
+The outline was set at RTL freeze from the synthesized base netlist, with
+every flop counted at the size of its scan twin (1,512,322 um2 of standard
+cells, of which the encoders take 362,064, the decoders 511,269, the merge
+318,208 and the split 165,129). At 51% of the core outside the SRAMs and
+with the twelve SRAMs (96,267 um2 each) the core is 4.12 mm2, and at 2:1
+that gives the outline below. It is held since, and both revisions use it.
 
 =====================================  =====================  ==============
 item                                   size                   from
@@ -416,25 +592,56 @@ core outside the SRAMs                 2,968,533 um2          50.9% used
 SRAM row with its pin-side keep-out    147.42 um              136.97 + 7.56
 SRAM row with its far-side keep-out    143.64 um              136.97 + 3.78
 north strip (merge, split)             275.94 um              70% local
-encoder band                           211.68 um              by area
-decoder band                           309.96 um              by area
-south strip (control, register bank)   41.58 um               70% local
+encoder band                           192.78 um              by area
+decoder band                           317.52 um              by area
+south strip (control, register bank)   52.92 um               50% local
 =====================================  =====================  ==============
 
 Three SRAM columns of 702.83 um stand at the west and east core edges and at
-the centre, which leaves two channels of about 381 um. Each engine's region
-covers its band and half of each channel beside it. The distributor joins
-encoder 0's region and the collector decoder 2's. One row in eight stays
-outside every region for the lanes, the clock tree and repair buffers.
+the centre, which leaves two channels of 380.64 um (373.08 um inside the
+SRAM keep-outs). The channels beside the SRAM rows are split at the middle
+of the two SRAM rows between the bands, so each band gets 298.62 um of
+channel height on both channels, 222,810 um2 in all. The bands are then
+sized so that a band with its channels has the same density in both
+directions.
 
-The RTL was frozen at commit 1a22479 with this outline, which the sign-off
-configuration holds as goals for both revisions.
+Regions
+~~~~~~~
 
-The bands hold 64.7% of their area with the base netlist. The final
-revision adds about 8% to the engines (about 70,000 um2), which raises
-them to about 70%, above the 65% aimed at. The base revision routed with no
-violation at this density (runs/ has the records). Whether the final
-revision routes in the same outline has not been tried.
+Every unit has a region of its own, sized from its cell area so that the
+regions of a band are equally dense. From the west, the encoder band holds
+the distributor and encoders 0 to 2, and the decoder band decoders 0 to 2
+and the collector. A region spans its stretch of the band and the channel
+parts over that stretch. The distributor sits at the west end next to the
+renderer pins and the collector at the east end next to the panel pins. The
+merge and the split share the north strip by area, and the control and
+register bank take the south strip. One row in eight stays outside every
+region, for the clock tree and the buffers of later repairs, so a region
+holds 7/8 of its rows.
+
+We size the regions for the area they must hold after the tree and repair.
+These added 9.4% to the cell area in run 4, and about 8% more comes with
+the final revision's engines. The floorplan check fails any region placed
+above 75%, which leaves room for both.
+
+=============  =========  ==========  ===========  ==============
+region         cells      placed      padded 10%   run 4 (old)
+=============  =========  ==========  ===========  ==============
+distributor    29,981     56.4%       56.4%        in enc0
+enc0 to enc2   119,161    56.5%       62.0-62.2%   90.1 / 59.4 / 72.2%
+dec0 to dec2   169,285    56.9-57.2%  62.4-62.5%   69.5 / 57.3 / 95.4%
+collector      63,763     56.8%       56.9%        in dec2
+merge          324,429    71.0%       70.9%        70.8%
+split          166,722    70.3%       70.2%        70.2%
+south          60,263     46.3%       46.1%        61.6%
+=============  =========  ==========  ===========  ==============
+
+Cells are in um2 after placement (one engine each for the engine rows). The
+placed column is run 5 (the frozen base netlist in this floorplan) and the
+padded column is run 5m, the same netlist with every engine cell widened by
+whole sites to 10% more area (runs/run5_regions_grid.rst). The south strip
+is sized at 50% rather than 70% to leave horizontal tracks for the fan-out
+to the south pins.
 
 Clock tree
 ----------
@@ -454,19 +661,50 @@ registers. In run 4 the insertion delay is at most 2.23 ns on codec_clk and
 Power grid
 ----------
 
-The core grid is the Metal1 follow-pin rails joined by via stacks to
-TopMetal1 straps running north to south, which are the block's supply pins.
-Over each SRAM, Metal5 straps run east to west across its Metal4 VDD!,
-VDDARRAY! and VSS! pins and join the TopMetal1 straps above. VDDARRAY! is
-on VDD, and nothing is drawn on TopMetal2.
+The grid has three layers. Metal1 follow-pin rails feed the cells, Metal5
+straps run east to west over the whole core, and TopMetal1 straps run north
+to south and are the block's supply pins. Nothing is drawn on TopMetal2,
+which belongs to the chip. VDDARRAY! of the SRAMs is on VDD.
 
-The plan had the Metal5 straps over the whole core. The grid generator
-refused horizontal Metal5 straps and Metal1 rails in one grid, and a
-separate Metal5 grid shorted against the Metal1-to-TopMetal1 stacks, so the
-Metal5 straps stop at the SRAM edges. With the sources at the crossings of
-the chip's TopMetal2 grid (integration notes) the static drop is 0.154% of
-the supply (run 4), far inside the 2% per rail, so the change costs
-nothing measurable. It has not been through a review of its own.
+* VSS rails lie on even row boundaries and VDD rails on odd ones. Each
+  Metal5 strap lies over a rail of its own net. With a pitch of ten rows
+  (37.80 um for each net) and the VDD straps five rows above the VSS
+  straps, both nets fall on their own rails, so no via stack of the other
+  net passes through a strap.
+* Every rail is joined by a stack to each TopMetal1 strap of its net. A rail
+  under a Metal5 strap gets the same stacks, which also join the strap.
+* Each Metal5 strap joins every TopMetal1 strap of its net, and over the
+  SRAMs it crosses their Metal4 VDD!, VDDARRAY! and VSS! pins, which it joins
+  by via arrays. The VDD! pins are 47 um tall, so at least one VDD strap
+  crosses each of them.
+* The TopMetal1 straps are 2.2 um wide at a pitch of 75.6 um for each net,
+  VSS first, and centred on the core (17.94 um from each edge).
+
+Sizes follow from the current, the drop budget and the kit's current-density
+limits (technology LEF: Metal1 1 mA/um, Metal5 2 mA/um, TopMetal1 15 mA/um,
+0.4 mA a cut on Via1 to Via4 and 1.4 mA on TopVia1).
+
+* The workload takes 111.3 mW (run 4), 93 mA a net at 1.2 V, or about
+  22.5 mA/mm2 over the core. We allow for twice that.
+* A rail segment between two TopMetal1 straps of its net (75.6 um) feeds
+  about 290 um2 of row, 13 uA at twice the current. Its drop is
+  r i L / 8 = 0.307 ohm/um x 13 uA x 75.6 um / 8, about 0.04 mV, so the
+  rail width of the cell rows (0.44 um) stands.
+* A stack carries the same 13 uA through five cuts a level against 2 mA
+  allowed. At 20 ohm a cut its drop is about 0.2 mV, which is most of the
+  block's own drop.
+* A TopMetal1 strap carries a 75.6 um column of the core, about 5 mA at
+  twice the current, fed from the chip every 100 um. The drop along it is
+  below 0.1 mV, and the current is a sixth of what 2.2 um may carry
+  (33 mA). The width is kept for two TopVia1 cuts at every crossing.
+* A Metal5 strap carries a few tenths of a milliampere between TopMetal1
+  straps. Its width of 1.6 um is the smallest that takes two cuts a
+  crossing, and the straps take about 11% of the Metal5 tracks.
+
+The whole budget of 2% a rail (24 mV) is shared with the chip's grid. The
+block's own drop was 0.154% in run 4 with Metal5 only over the SRAMs. The
+sign-off IR check on the rebuilt layout gives the figure for this grid
+(README, targets table).
 
 Scan
 ----
@@ -491,4 +729,6 @@ words from FM_BASE (.rec.hex) and record sizes in bits (.bits.hex).
 * burst: 62 flat then 28 noise groups a segment line, the densest read burst
 * steps: full-scale steps in both planes at every step the encoder chooses
 * flat: constant 512, the smallest records
+* level: constant 1000 in G and 200 in R/B, for the segment edges against
+  the substitutes
 * ones: unwritten frame memory (.rec.hex only), for decoder recovery
