@@ -22,7 +22,7 @@ proc overlaps {a b} {
 }
 
 # SETTINGS
-foreach {name value} {utilization 0.51 aspect_ratio 2.0} {
+foreach {name value} [list utilization [dict get {base 0.51 final 0.53} $revision] aspect_ratio 2.0] {
     if {[set $name] != $value} { miss "setting $name is [set $name], not $value" }
 }
 set allowed {Metal1 Metal2 Metal3 Metal4 Metal5}
@@ -94,6 +94,14 @@ foreach region [$block getRegions] {
     note [format "%-12s %10.0f %10.0f %7.1f%%" $name $cells $area $density]
     if {$density > 100 * $region_density_max} { miss [format "region %s density %.1f%% is over %.0f%%" $name $density [expr {100 * $region_density_max}]] }
 }
+# Tie cells by region, the SRAM ones fixed outside every region.
+set ties {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni {sg13g2_tiehi sg13g2_tielo}} continue
+    set group [$inst getGroup]
+    dict incr ties [expr {$group eq "NULL" ? "outside" : [$group getName]}]
+}
+note "tie cells: [join [lmap {name count} $ties { list $name $count }] {, }]"
 foreach name {distributor enc0 enc1 enc2 dec0 dec1 dec2 collector merge split south} {
     if {[$block findRegion $name] eq "NULL"} { miss "region $name is missing" }
 }

@@ -321,7 +321,7 @@ if {$base_def ne ""} {
         lassign [dict get $pin at] x y
         set bpin [odb::dbBPin_create $bterm]
         odb::dbBox_create $bpin [[$db getTech] findLayer $layer_name] [expr {$x + $left}] [expr {$y + $bottom}] [expr {$x + $right}] [expr {$y + $top}]
-        $bpin setPlacementStatus FIXED
+        $bpin setPlacementStatus FIRM
     }
     foreach bterm [$block getBTerms] {
         if {[$bterm getSigType] in {POWER GROUND}} continue

@@ -18,7 +18,9 @@ set row_height 3.78
 set site_width 0.48
 
 # FLOORPLAN
-set utilization 0.51                ;# cell area over the core outside the SRAMs
+# The final revision's engines fill the same outline to about 53%.
+set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "base"}]
+set utilization [dict get {base 0.51 final 0.53} $revision]   ;# cell area over the core outside the SRAMs
 set aspect_ratio 2.0                ;# core width over height
 # Fixed at RTL freeze from the base netlist at the utilization and aspect
 # ratio above (specification, Floorplan).

@@ -87,5 +87,55 @@ foreach bterm [$block getBTerms] {
     dict incr sides $side
 }
 puts "signal pins by side: $sides"
+
+# POWER GRID OVER THE ROWS
+# Metal5 straps of both nets run across the whole core, each over a rail of
+# its own net (VSS on even row boundaries, VDD on odd ones), at the set pitch
+# from the first strap to the top of the core, so that no row lies further
+# than one pitch from a strap of either net. A strap may stop short of the
+# core's east and west edges at the outermost TopMetal1 strap of its net,
+# which lies within one TopMetal1 pitch of the edge, where the grid
+# generator trims it to the last crossing.
+set pitch [expr {round($m5_strap_rows * $row_height * $dbu)}]
+set row_dbu [expr {round($row_height * $dbu)}]
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set spans {}
+    if {$net ne "NULL"} {
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne "Metal5" || [$box getDY] != round($m5_strap_width * $dbu)} continue
+                dict lappend spans [expr {([$box yMin] + [$box yMax]) / 2}] [list [$box xMin] [$box xMax]]
+            }
+        }
+    }
+    set ys {}
+    dict for {y pieces} $spans {
+        set slack [expr {round($tm1_strap_pitch * $dbu)}]
+        set reach [expr {[$core xMin] + $slack}]
+        foreach piece [lsort -integer -index 0 $pieces] {
+            if {[lindex $piece 0] > $reach} break
+            set reach [expr {max($reach, [lindex $piece 1])}]
+        }
+        if {$reach >= [$core xMax] - $slack} { lappend ys $y }
+    }
+    set ys [lsort -integer $ys]
+    if {[llength $ys] < 2} { miss "$net_name has [llength $ys] Metal5 straps across the core"; continue }
+    foreach y $ys {
+        set boundary [expr {($y - [$core yMin]) / double($row_dbu)}]
+        set parity [expr {$net_name eq "VSS" ? 0 : 1}]
+        if {abs($boundary - round($boundary)) > 1e-6 || round($boundary) % 2 != $parity} {
+            miss [format "%s Metal5 strap at %.2f um is not over a %s rail" $net_name [expr {$y / double($dbu)}] $net_name]
+        }
+    }
+    foreach lower [lrange $ys 0 end-1] upper [lrange $ys 1 end] {
+        if {$upper - $lower != $pitch} { miss [format "%s Metal5 straps %.2f um apart at %.2f um" $net_name [expr {($upper - $lower) / double($dbu)}] [expr {$lower / double($dbu)}]] }
+    }
+    if {[lindex $ys 0] - [$core yMin] > $pitch || [$core yMax] - [lindex $ys end] > $pitch} {
+        miss "$net_name Metal5 straps leave rows more than one pitch from a strap at the core edge"
+    }
+    puts [format "Metal5 straps %s: %d across the core, %.2f um apart, from %.2f to %.2f um" $net_name [llength $ys] \
+        [expr {$pitch / double($dbu)}] [expr {[lindex $ys 0] / double($dbu)}] [expr {[lindex $ys end] / double($dbu)}]]
+}
 puts "$misses misses"
 if {$misses} { exit 1 }
