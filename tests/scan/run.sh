@@ -60,4 +60,4 @@ timeout 1800 "$binary" +verilator+rand+reset+2 +verilator+seed+1 "${lengths[@]}"
 status=$?
 grep -E '^chain |^SCAN ' "$build/run.log"
 echo "run $(( $(date +%s) - start )) s, exit $status"
-[ "$status" = 0 ] && [ "$(tail -1 "$build/run.log")" = "SCAN PASS" ]
+[ "$status" = 0 ] && [ "$(grep -E '^SCAN (PASS|FAIL)$' "$build/run.log" | tail -1)" = "SCAN PASS" ]

@@ -124,7 +124,12 @@ module scan_shift_tb;
                (mismatches[i] == 0) ? "pass" : "FAIL", mismatches[i], CHECKED);
       if (mismatches[i] != 0) failed = 1'b1;
     end
-    $display(failed ? "SCAN FAIL" : "SCAN PASS");
+    // A string in a conditional prints as a number in Verilator.
+    if (failed) begin
+      $display("SCAN FAIL");
+    end else begin
+      $display("SCAN PASS");
+    end
     $finish;
   end
 
