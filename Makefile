@@ -1,21 +1,58 @@
 TOP := luquillo_fbc
+
+# REVISIONS
+# The base revision builds from the tree as it stands. The final revision
+# builds from a copy with eco/final_revision.patch applied, in the base's
+# outline with every pin taken from the base's routed layout.
+REVISION := base
+export REVISION
+ifeq ($(REVISION),final)
+SOURCE := build/final/src
+DESIGN := $(SOURCE).json
+BUILD := build/$(TOP)_final
+BASE_BUILD := build/$(TOP)
+export BASE_DEF := $(BASE_BUILD)/6_final.def
+IMAGE_SUFFIX := _final
+SOURCE_STATUS := $(shell mkdir -p build/final && bash eco/make_source.sh eco/final_revision.patch $(SOURCE) >&2 && echo ok)
+ifneq ($(SOURCE_STATUS),ok)
+$(error the final revision's patch does not apply)
+endif
+else ifeq ($(REVISION),base)
+SOURCE := .
+DESIGN := design.json
 BUILD := build/$(TOP)
+BASE_DEF :=
+IMAGE_SUFFIX :=
+else
+$(error REVISION is base or final)
+endif
 RESULTS := $(BUILD)
 REPORTS := $(BUILD)/reports
+HANDOFF := $(BUILD)/handoff
+HANDOFF_BASE := build/$(TOP)/handoff
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 STAMPS := $(BUILD)/stamps
 NETLIST := $(BUILD)/synth.v
 FUNC_SDC := constraints/luquillo_fbc_func.sdc
 SHIFT_SDC := constraints/luquillo_fbc_shift.sdc
 SIGNOFF := signoff/luquillo_fbc.toml
 SIGNOFF_ARGS :=
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SIGNOFF_VARS = -D revision=$(REVISION) -D build=$(BUILD) -D design=$(DESIGN)
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 
 include tools/tools.mk
 
-.PHONY: power-sources all synth floorplan place cts route gds check-floorplan check-layout scan-shift early equivalence test ci signoff FORCE
+.PHONY: ci-revision power-sources all synth floorplan place cts route gds check-floorplan check-layout scan-shift early equivalence test ci signoff FORCE
 .DELETE_ON_ERROR:
 
 all: place
+
+# The final revision's floorplan needs the base's routed layout, which is
+# made first where it is missing.
+ifeq ($(REVISION),final)
+$(BASE_DEF):
+	$(MAKE) REVISION=base route
+endif
 
 # CONTENT STAMPS
 # Each stage depends on a stamp that holds the checksums of its inputs. The
@@ -27,9 +64,9 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(STAMPS)/synth.sum: design.json $(RTL) $(FUNC_SDC) tools/synth.tcl FORCE
+$(STAMPS)/synth.sum: $(DESIGN) $(RTL) $(FUNC_SDC) tools/synth.tcl FORCE
 	$(stamp)
-$(STAMPS)/floorplan.sum: $(NETLIST) flow/floorplan.tcl flow/settings.tcl $(FUNC_SDC) FORCE
+$(STAMPS)/floorplan.sum: $(NETLIST) flow/floorplan.tcl flow/settings.tcl $(FUNC_SDC) $(BASE_DEF) FORCE
 	$(stamp)
 $(STAMPS)/scan_swap.sum: $(RESULTS)/2_1_floorplan.odb flow/scan_swap.tcl flow/settings.tcl FORCE
 	$(stamp)
@@ -39,19 +76,24 @@ $(STAMPS)/place.sum: $(RESULTS)/2_3_pdn.odb flow/place.tcl flow/settings.tcl $(F
 	$(stamp)
 $(STAMPS)/scan_stitch.sum: $(RESULTS)/3_1_place.odb flow/scan_stitch.tcl flow/settings.tcl $(FUNC_SDC) FORCE
 	$(stamp)
-$(STAMPS)/detail_place.sum: $(RESULTS)/3_2_stitch.odb flow/detail_place.tcl flow/settings.tcl FORCE
+$(STAMPS)/detail_place.sum: $(RESULTS)/3_2_stitch.odb flow/detail_place.tcl flow/settings.tcl flow/adopt_cells.tcl FORCE
 	$(stamp)
 $(STAMPS)/report_place.sum: $(RESULTS)/3_3_place.odb flow/report_place.tcl flow/layout_image.tcl flow/settings.tcl $(FUNC_SDC) FORCE
 	$(stamp)
-$(STAMPS)/cts.sum: $(RESULTS)/3_3_place.odb flow/cts.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC) FORCE
+$(STAMPS)/cts.sum: $(RESULTS)/3_3_place.odb flow/cts.tcl flow/settings.tcl flow/adopt_cells.tcl $(FUNC_SDC) $(SHIFT_SDC) FORCE
 	$(stamp)
-$(STAMPS)/global_route.sum: $(RESULTS)/4_1_cts.odb flow/global_route.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC) FORCE
+$(STAMPS)/global_route.sum: $(RESULTS)/4_1_cts.odb flow/global_route.tcl flow/settings.tcl flow/adopt_cells.tcl $(FUNC_SDC) $(SHIFT_SDC) FORCE
 	$(stamp)
 $(STAMPS)/route.sum: $(RESULTS)/5_1_grt.odb flow/route.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC) FORCE
 	$(stamp)
-$(STAMPS)/eco.sum: $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route.spef flow/eco.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC) FORCE
+$(STAMPS)/eco.sum: $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route.spef flow/eco.tcl flow/settings.tcl flow/adopt_cells.tcl $(FUNC_SDC) $(SHIFT_SDC) FORCE
 	$(stamp)
 $(STAMPS)/gds.sum: $(RESULTS)/6_final.def flow/gds.py FORCE
+	$(stamp)
+$(STAMPS)/handoff_views.sum: $(RESULTS)/6_final.odb flow/handoff_views.tcl flow/handoff_abstract.py flow/settings.tcl FORCE
+	$(stamp)
+$(STAMPS)/handoff_%.sum: $(RESULTS)/6_final.odb $(HANDOFF)/$(TOP)_%.spef flow/handoff_corner.tcl flow/handoff_constraints.tcl \
+    flow/handoff_liberty.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC) FORCE
 	$(stamp)
 
 # SYNTHESIS
@@ -85,7 +127,7 @@ $(RESULTS)/3_3_place.odb $(RESULTS)/3_3_place.def $(RESULTS)/3_3_place.v &: $(ST
 $(REPORTS)/place_summary.rpt: $(STAMPS)/report_place.sum
 	$(call layout_stage,flow/report_place.tcl,report_place)
 	$(call layout_image)
-	cp $(REPORTS)/layout_placed.png doc/layout_placed.png
+	cp $(REPORTS)/layout_placed.png doc/layout_placed$(IMAGE_SUFFIX).png
 
 place: $(REPORTS)/place_summary.rpt
 
@@ -115,25 +157,86 @@ $(RESULTS)/6_final.gds: $(STAMPS)/gds.sum
 
 $(REPORTS)/layout_routed.png: $(RESULTS)/6_final.def flow/routed_image.tcl
 	$(call layout_image,flow/routed_image.tcl,routed_image)
-	cp $(REPORTS)/layout_routed.png doc/layout_routed.png
+	cp $(REPORTS)/layout_routed.png doc/layout_routed$(IMAGE_SUFFIX).png
 
 gds: $(RESULTS)/6_final.gds $(REPORTS)/layout_routed.png
 
+# HAND-OFF VIEWS
+# The views that the chip takes for a revision, from its routed layout. Each
+# corner's constraints and timing model are written in sessions of their own,
+# because with several corners loaded the fast model gets the slow delays.
+.PHONY: handoff check-handoff check-handoff-abstract check-handoff-match check-handoff-timing
+
+$(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)_pins.csv $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef) &: \
+    $(STAMPS)/handoff_views.sum
+	$(call layout_stage,flow/handoff_views.tcl,handoff_views)
+	$(PYTHON_EXE) flow/handoff_abstract.py $(REPORTS)/handoff_abstract.lef \
+	    $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef $(HANDOFF)/$(TOP).lef
+
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(STAMPS)/handoff_$(corner).sum)
+$(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_func_%.sdc $(HANDOFF)/$(TOP)_shift_%.sdc: $(STAMPS)/handoff_%.sum
+	$(call handoff_stage,flow/handoff_constraints.tcl,handoff_func_$*,$*,func)
+	$(call handoff_stage,flow/handoff_constraints.tcl,handoff_shift_$*,$*,shift)
+	$(call handoff_stage,flow/handoff_liberty.tcl,handoff_liberty_$*,$*)
+
+$(HANDOFF)/$(TOP).gds: $(RESULTS)/6_final.gds
+	mkdir -p $(@D) && cp $< $@
+
+$(HANDOFF)/$(TOP).v: $(RESULTS)/6_final.v
+	mkdir -p $(@D) && cp $< $@
+
+handoff: $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)_pins.csv \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).lib)
+	ls -l $(HANDOFF)
+
 # CHECKS
 check-floorplan: $(RESULTS)/3_3_place.odb
-	$(call layout_stage,flow/check_floorplan.tcl,check_floorplan)
-	cat $(REPORTS)/check_floorplan.rpt
+	mkdir -p $(REPORTS)
+	status=0; \
+	$(call check_stage,flow/check_floorplan.tcl,check_floorplan) || status=1; \
+	cat $(REPORTS)/check_floorplan.rpt || status=1; \
+	exit $$status
 
 # The final layout against the targets that the sign-off command does not
 # measure: insertion delay and port-register skew, outline, utilization and
-# pin sides, and nothing on TopMetal2.
+# pin sides, the scan enable and test mode trees within the shift cycle, and
+# nothing on TopMetal2.
 check-layout: $(RESULTS)/6_final.def $(RESULTS)/6_final.spef $(RESULTS)/6_final.gds
 	status=0; \
 	$(call check_stage,signoff/check_clock_tree.tcl,check_clock_tree) || status=1; \
 	$(call check_stage,signoff/check_outline.tcl,check_outline) || status=1; \
+	$(call check_stage,signoff/check_test_trees.tcl,check_test_trees) || status=1; \
 	RESULTS=$(RESULTS) $(PYTHON_EXE) signoff/check_topmetal2.py > $(REPORTS)/check_topmetal2.log 2>&1 || status=1; \
-	grep -h -E 'MISS|insertion|port registers|utilization|aspect|pins by side|TopMetal2|misses' \
-	    $(REPORTS)/check_clock_tree.log $(REPORTS)/check_outline.log $(REPORTS)/check_topmetal2.log | head -40; \
+	grep -h -E 'MISS|insertion|port registers|utilization|aspect|pins by side|TopMetal2|tree delay|misses' \
+	    $(REPORTS)/check_clock_tree.log $(REPORTS)/check_outline.log $(REPORTS)/check_test_trees.log $(REPORTS)/check_topmetal2.log | head -40; \
+	exit $$status
+
+# The hand-off set against the routed layout: the abstract's outline and
+# pins against the DEF, the outline and pins against the base revision's,
+# and the timing model of each corner against flat timing of the routed
+# netlist at that corner. They read what is built and build nothing.
+check-handoff-abstract:
+	python3 signoff/check_handoff_abstract.py $(HANDOFF)/$(TOP).lef $(RESULTS)/6_final.def
+
+check-handoff-match:
+	python3 signoff/check_handoff_match.py $(HANDOFF_BASE) $(HANDOFF)
+
+check-handoff-timing:
+	status=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+	    $(call handoff_check,signoff/check_handoff_timing.tcl,check_handoff_timing_$$corner,$$corner) \
+	        || { echo "MISS $$corner flat timing failed, see $(REPORTS)/check_handoff_timing_$$corner.log"; status=1; continue; }; \
+	    grep -h -E '^(insertion|not in the model)' $(REPORTS)/check_handoff_timing_$$corner.log; \
+	    python3 signoff/check_handoff_liberty.py $(HANDOFF)/$(TOP)_$$corner.lib $(REPORTS)/check_handoff_$$corner.csv \
+	        $(HANDOFF)/$(TOP)_func_$$corner.sdc $$corner || status=1; \
+	done; \
+	exit $$status
+
+check-handoff:
+	status=0; \
+	$(MAKE) --no-print-directory check-handoff-abstract || status=1; \
+	$(MAKE) --no-print-directory check-handoff-match || status=1; \
+	$(MAKE) --no-print-directory check-handoff-timing || status=1; \
 	exit $$status
 
 # A random stream is shifted through every scan chain of the routed netlist
@@ -141,40 +244,54 @@ check-layout: $(RESULTS)/6_final.def $(RESULTS)/6_final.spef $(RESULTS)/6_final.
 scan-shift: $(RESULTS)/6_final.v
 	bash tests/scan/run.sh $(RESULTS)/6_final.v $(REPORTS)/scan_stitch.log
 
+# Proofs that three surviving mutants change no port, each beside a control
+# mutant that its proof must reject. Outside CI.
+.PHONY: mutant-proofs
+mutant-proofs:
+	bash tests/proofs/run.sh
+
 # The IR-drop sources of the sign-off follow the outline and the TopMetal1
 # straps.
 power-sources:
 	python3 signoff/power_sources.py > signoff/luquillo_fbc.power.toml
 
 early: $(RESULTS)/3_3_place.def
-	signoff run $(SIGNOFF) --early $(RESULTS)/3_3_place.def
+	signoff run $(SIGNOFF) $(SIGNOFF_VARS) --early $(RESULTS)/3_3_place.def
 
 equivalence: $(RESULTS)/3_3_place.v
 	$(call equivalence,$(RESULTS)/3_3_place.v)
 
 test:
-	for script in tests/unit/*/run.sh; do bash $$script || exit 1; done
+	for script in $(SOURCE)/tests/unit/*/run.sh; do bash $$script || exit 1; done
 	python3 model/test_model.py
-	bash tb/run.sh
+	bash $(SOURCE)/tb/run.sh
 
 # SIGN-OFF
 # Everything from synthesis to the GDS is rebuilt as needed, then the sign-off
 # command and the layout checks run, the clock check on the sign-off's own
 # slow-corner parasitics. Both run to the end, and the target fails if either
 # does. SIGNOFF_ARGS=--record renews runs/signoff.csv.
-signoff: $(RESULTS)/6_final.gds $(REPORTS)/layout_routed.png
+signoff: $(RESULTS)/6_final.gds $(REPORTS)/layout_routed.png handoff
 	status=0; \
-	signoff run $(SIGNOFF) -D build=$(BUILD) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 || status=1; \
+	signoff run $(SIGNOFF) $(SIGNOFF_VARS) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 || status=1; \
 	tail -40 $(BUILD)/signoff.log; \
-	cp build/signoff/$(TOP)/report.json $(BUILD)/signoff_report.json || status=1; \
-	CHECK_SPEF=build/signoff/$(TOP)/parasitics/slow_1p08V_125C.spef $(MAKE) check-layout BUILD=$(BUILD) || status=1; \
-	$(MAKE) scan-shift BUILD=$(BUILD) || status=1; \
-	bash tests/xcheck/run.sh || status=1; \
+	cp build/signoff/$(TOP)-$(REVISION)/report.json $(BUILD)/signoff_report.json || status=1; \
+	CHECK_SPEF=build/signoff/$(TOP)-$(REVISION)/parasitics/slow_1p08V_125C.spef $(MAKE) check-layout || status=1; \
+	$(MAKE) scan-shift || status=1; \
+	$(MAKE) check-handoff || status=1; \
+	bash $(SOURCE)/tests/xcheck/run.sh || status=1; \
 	exit $$status
 
+# CI runs the same steps for both revisions, the base first, since the final
+# revision's floorplan takes its outline and pins from the base's routed
+# layout.
 ci:
+	$(MAKE) ci-revision REVISION=base
+	$(MAKE) ci-revision REVISION=final
+
+ci-revision:
 	$(MAKE) test
-	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j 8
+	signoff run $(SIGNOFF) $(SIGNOFF_VARS) --only lock,design,bench,coverage,mutants -j 8
 	$(MAKE) place
 	$(MAKE) check-floorplan
 	$(MAKE) early

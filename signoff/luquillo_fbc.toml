@@ -1,9 +1,13 @@
-include = ["signoff/luquillo_fbc.limits.toml", "signoff/luquillo_fbc.power.toml"]
-design = "design.json"
+include = ["signoff/luquillo_fbc.limits.toml", "signoff/luquillo_fbc.power.toml", "signoff/luquillo_fbc.$revision.toml"]
+name = "luquillo_fbc-$revision"
+design = "$design"
 
+# The final revision: -D revision=final -D build=build/luquillo_fbc_final
+# -D design=build/final/src.json, as make sets them.
 [vars]
 revision = "base"
 build = "build/luquillo_fbc"
+design = "design.json"
 
 [files]
 synth = "$build/synth.v"
@@ -100,3 +104,104 @@ max = 2891.05
 figure = "die_height_um"
 min = 1459.07
 max = 1459.09
+
+# OWN CHECK FAULTS
+# Each fault spoils one built file in the copy, or patches the RTL, and runs
+# the check that must catch it. The make calls take the spoiled file and its
+# siblings as they are (-o), because the copy holds no earlier database and
+# make would otherwise rebuild the layout from synthesis.
+[[fault]]
+name = "clock_branch_slow"
+build = "python3 tests/faults/resistive_clock_wire.py $build/6_final.spef clock_tap_west_encoder_out 500"
+command = "make check-layout BUILD=$build -o $build/6_final.def -o $build/6_final.spef -o $build/6_final.gds"
+says = "over 3.0 ns"
+needs = ["$build/6_final.spef"]
+
+[[fault]]
+name = "port_register_late"
+build = "python3 tests/faults/resistive_clock_wire.py $build/6_final.spef 'u_collector.pnl_valid$_DFFE_PN0P_:CLK' 1e5"
+command = "make check-layout BUILD=$build -o $build/6_final.def -o $build/6_final.spef -o $build/6_final.gds"
+says = "MISS u_collector.pnl_valid$_DFFE_PN0P_/CLK is"
+needs = ["$build/6_final.spef"]
+
+[[fault]]
+name = "pin_wrong_side"
+build = "python3 tests/faults/mirror_pin.py $build/6_final.def rnd_valid"
+command = "make check-layout BUILD=$build -o $build/6_final.def -o $build/6_final.spef -o $build/6_final.gds"
+says = "MISS port rnd_valid is on the east side, not west"
+needs = ["$build/6_final.spef"]
+
+[[fault]]
+name = "topmetal2_lines"
+build = "python3 tests/faults/topmetal2_lines.py $build/6_final.gds"
+command = "make check-layout BUILD=$build -o $build/6_final.def -o $build/6_final.spef -o $build/6_final.gds"
+says = "MISS TM2.bR"
+needs = ["$build/6_final.spef"]
+
+# The simulator compiles the netlist of the clean copy and that of the
+# spoiled one, about ten minutes each.
+[[fault]]
+name = "scan_inputs_swapped"
+build = "python3 tests/faults/swap_scan_inputs.py $build/6_final.v 1 2"
+command = "make scan-shift BUILD=$build -o $build/6_final.v"
+says = ": FAIL, "
+needs = ["$build/6_final.v"]
+
+[[fault]]
+name = "pnl_valid_unreset"
+patch = "tests/faults/pnl_valid_unreset.patch"
+command = "bash tests/xcheck/run.sh"
+says = "pnl_valid is x after both resets"
+
+[[fault]]
+name = "sram_turned"
+build = "python3 tests/faults/turn_macro.py $build/3_3_place.def 'g_engine[2].u_encoder.u_ram_rb.u_macro' N"
+command = "make check-floorplan BUILD=$build -o $build/3_3_place.odb"
+says = "MISS g_engine[2].u_encoder.u_ram_rb.u_macro is R0, not MX"
+needs = ["$build/3_3_place.def"]
+
+[[fault]]
+name = "metal5_strap_removed"
+build = "python3 tests/faults/drop_metal5_strap.py $build/6_final.def VDD"
+command = "make check-layout BUILD=$build -o $build/6_final.def -o $build/6_final.spef -o $build/6_final.gds"
+says = "Metal5 straps 75.60 um apart"
+needs = ["$build/6_final.spef", "$build/6_final.def"]
+
+[[fault]]
+name = "scan_enable_tree_slow"
+build = "python3 tests/faults/resistive_clock_wire.py $build/6_final.spef port_scan_en_core 5000"
+command = "make check-layout BUILD=$build -o $build/6_final.def -o $build/6_final.spef -o $build/6_final.gds"
+says = "MISS scan_en tree misses the shift cycle"
+needs = ["$build/6_final.spef"]
+
+[[fault]]
+name = "region_overfull"
+build = "python3 tests/faults/shrink_region.py $build/3_3_place.def enc1 0.5"
+command = "make check-floorplan BUILD=$build -o $build/3_3_place.odb"
+says = "MISS region enc1 density"
+needs = ["$build/3_3_place.def"]
+
+# HAND-OFF FAULTS
+# Each spoils one view of the hand-off set in the copy, or plants a second
+# revision beside it, and runs the check of the set that must catch it.
+[[fault]]
+name = "handoff_pin_moved"
+build = "python3 tests/faults/handoff_move_pin.py $build/handoff/luquillo_fbc.lef 'fm_wr_data[5]' 2.4"
+command = "make check-handoff-abstract BUILD=$build"
+says = "MISS pin fm_wr_data[5] differs"
+needs = ["$build/6_final.def"]
+
+[[fault]]
+name = "handoff_revision_pin_moved"
+build = "bash tests/faults/handoff_plant_revision.sh $build/handoff build/luquillo_fbc_planted/handoff"
+command = "bash tests/faults/handoff_match_planted.sh $build"
+says = "MISS pin fm_wr_data[5] differs from the base"
+
+# The typical model is replaced by the slow one, as happens when several
+# corners are loaded in the session that writes it.
+[[fault]]
+name = "handoff_model_wrong_corner"
+build = "cp $build/handoff/luquillo_fbc_slow_1p08V_125C.lib $build/handoff/luquillo_fbc_typ_1p20V_25C.lib"
+command = "make check-handoff-timing BUILD=$build HANDOFF_CORNERS=typ_1p20V_25C"
+says = "MISS typ_1p20V_25C"
+needs = ["$build/handoff/luquillo_fbc.v", "$build/handoff/luquillo_fbc_typ_1p20V_25C.spef", "$build/handoff/luquillo_fbc_slow_1p08V_125C.lib", "$build/handoff/luquillo_fbc_typ_1p20V_25C.lib"]
