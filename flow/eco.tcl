@@ -21,7 +21,10 @@ set block [ord::get_db_block]
 
 # MISSES
 # Setup and hold of each mode at both corners on the extracted wires, and
-# the router's markers. The ECO runs only where one of them fails.
+# the router's markers. The ECO runs only where one of them fails. Hold
+# counts as missed below the ECO's hold margin, because the sign-off's
+# minimum RC reads a port's hold up to 0.04 ns lower than this extraction
+# (run 6: +0.032 here, -0.007 ns in the sign-off).
 proc misses {} {
     set found {}
     foreach sdc [list $::func_sdc $::shift_sdc] mode {func shift} {
@@ -30,7 +33,7 @@ proc misses {} {
         foreach corner {slow fast} {
             foreach kind {max min} {
                 set slack [sta::worst_slack -$kind -corner $corner]
-                if {$slack < 0} { lappend found [format "%s %s %s %.3f" $mode $corner $kind $slack] }
+                if {$slack < ($kind eq "min" ? $::eco_hold_margin : 0)} { lappend found [format "%s %s %s %.3f" $mode $corner $kind $slack] }
             }
         }
     }
