@@ -115,11 +115,36 @@ proc with_followers {order} {
     }
     return $result
 }
+# A chain does not end on a register that drives an output port, because
+# scan_out would then load that port's path and the timing model would see
+# two outputs on one driver. Such a register trades places with the last
+# one before it that drives no port.
+proc drives_port {inst} {
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        if {[string match port_* [$load getName]]} { return 1 }
+    }
+    expr {[llength [[[$inst findITerm Q] getNet] getBTerms]] > 0}
+}
+proc port_free_end {chain} {
+    set last [expr {[llength $chain] - 1}]
+    if {![drives_port [lindex $chain $last]]} { return $chain }
+    for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
+        set inst [lindex $chain $index]
+        if {[drives_port $inst] || [dict exists $::followers $inst] || [dict exists $::followed $inst]} continue
+        set end [lindex $chain $last]
+        lset chain $last $inst
+        lset chain $index $end
+        return $chain
+    }
+    error "every register of a chain drives a port"
+}
 set chains {}
 foreach strip [strips [leaders [dict get $domains codec_clk]] $scan_chains_codec] {
-    lappend chains [with_followers [chain_order $strip]]
+    lappend chains [port_free_end [with_followers [chain_order $strip]]]
 }
-lappend chains [with_followers [chain_order [leaders [dict get $domains hclk]]]]
+lappend chains [port_free_end [with_followers [chain_order [leaders [dict get $domains hclk]]]]]
 
 # STITCHING
 # Each flop's scan input takes the output of the one before it, the first
