@@ -21,4 +21,13 @@ close $source
 close $target
 read_sdc $reports/handoff_model_${corner}.sdc
 
+# PORT TRANSITION
+# The model writer holds every input other than the one that it measures at
+# the design's maximum transition, which is otherwise the library's 2.5 ns.
+# Where a gate joins several inputs, that slew put up to 11 ps on the setup
+# arcs. The limit is twice the slowest transition that the interface's
+# sg13g2_buf_4 gives at a pin (0.15 ns at hclk, slow corner), and the model
+# carries it as every pin's max_transition.
+set_max_transition 0.3 [current_design]
+
 write_timing_model -library_name ${design}_${corner} -cell_name $design $handoff/${design}_${corner}.lib
