@@ -4,7 +4,8 @@ Luquillo-FBC design review
 Before design work the plan was checked by working concrete cases through
 it, and every fault that could be shown is listed here with its fix and the
 test or run that covers it (R2-1 to R2-3 come from a second reading of the
-plan).
+plan, R3-1 to R3-8 from a reading of the signed-off base revision, and FR-1
+to FR-4 from the review of the final revision's specification).
 
 .. list-table::
    :header-rows: 1
@@ -21,14 +22,15 @@ plan).
        cycles of read latency cannot feed (about 14.6 bits a cycle), so the
        line takes about 528 cycles.
      - high
-     - The read latency is bounded at 16 cycles, so a buffer slot refills in
-       about 22 cycles and the four-word buffer covers most of the burst. The
-       split's unit bench shows each decoder still stalls 8 to 11 cycles in
-       the burst, while the first reads wait out the latency. The line then
-       takes 364 cycles, well inside 448, so no fifth slot is added and the
-       unit bench's no-stall check stays as a listed miss.
-     - ``+test=burst`` (line_cycles 364), tests/unit/fm burst runs, and
-       fbc_fm_split at 5,424 cells in the first synthesis
+     - The read latency is bounded at 16 cycles. A slot then takes 20
+       cycles from release to reload, so four slots still supply only about
+       23 bits a cycle and each decoder stalled 8 to 11 cycles in the burst.
+       Each decoder now has five slots (26.9 bits a cycle), and the split
+       holds its grants while twelve reads are outstanding.
+     - tests/unit/fm burst runs (two seeds with all three decoders, one at
+       exactly 16 cycles, two with one decoder), none stalling;
+       ``+test=burst`` (line_cycles 360); fbc_fm_split at 6,250 cells
+       synthesized alone
    * - DR-2
      - On a full-noise segment the step of group g+1 was chosen without
        group g-1 in the total, so the record reached 3,632 bits, and a
@@ -91,18 +93,14 @@ plan).
        1,140 um. With the strips at 51% the engine bands reach 61% at base,
        70 to 73% after the tree and 77 to 80% at the final revision.
      - high
-     - Band heights are set from the final engine area at about 65%
-       locally, engine regions extend over the channels and margins, the
-       strips are packed to about 70%, and density is reported per region.
-       The SRAM arrangement is settled again if 65% cannot be reached.
-     - Run 4 (runs/run4_final.rst): the bands hold 64.7% with the base
-       netlist. Placed density per region runs from 57% (the centre
-       engines) to 90% and 95% in the regions that also hold the
-       distributor and collector. Global routing left no overflow on a
-       used track, and detailed routing ended with no marker. The padded
-       run of the finding (engine cells 10% larger) was not made, and the
-       final revision's bands are estimated at about 70% (specification,
-       Floorplan), so the arrangement stays open for that revision.
+     - Every unit has a region sized from its cell area, the engine regions
+       take the channels beside the SRAM rows, the strips are packed to
+       about 70% (the south strip to 50%), and the floorplan check reports
+       density per region and fails above 75% (specification, Floorplan).
+     - Run 5m, the base netlist with every engine cell 10% wider: regions
+       at most 70.9%, engines 62.5%, 3 tracks of global-route congestion.
+       Run 6 (rebuilt base) and run 7 (final revision): density per region
+       in runs/run6_rebuild.rst.
    * - DR-10
      - Each macro has 254 tied inputs, which per-pin tie cells would turn
        into about 3,000 cells beside the pin edges. The SRAM input hold of
@@ -117,7 +115,8 @@ plan).
        beside the pin edges). The SRAM clocks lead their engines by 0.44 to
        0.54 ns, and sign-off hold slack is +0.192 ns at the slow corner and
        +0.074 ns at the fast one over every endpoint, SRAM inputs included.
-       A count of tie cells per region was not reported.
+       The floorplan check counts tie cells per region (run 6: 1,087 fixed
+       at the SRAM pin edges, 43 to 279 in each region).
    * - R2-1
      - With an encoder frame allowed to start only when a decoder frame
        starts, every frame start waits for most of a line, so 2,500 lines
@@ -147,6 +146,109 @@ plan).
      - Outside an encoder frame, beats without sof are accepted and
        discarded (DROP_COUNT), and only a sof starts a frame.
      - ``+test=recovery`` with the renderer running through the codec reset
+
+   * - R3-1
+     - DR-1 was left open: at 16 cycles of read latency each decoder still
+       stalled 8 to 11 cycles in the burst, and the split's unit bench
+       failed its no-stall check.
+     - high
+     - Five read slots per decoder (see DR-1).
+     - As DR-1
+   * - R3-2
+     - The placement regions followed the SRAM columns, not their content.
+       Encoder 0's region also held the distributor and decoder 2's the
+       collector, placed at 90% and 95% while the centre engines sat at
+       57%, with no room for the final revision or for repair buffers.
+     - high
+     - Regions sized by content, the distributor and collector in their
+       own regions at the ends of their bands (see DR-9). Cells that
+       repairs add join the region where they were placed, because the
+       few free rows left the reset tree zigzagging through 50 buffers.
+     - Floorplan check per-region table (runs 5, 5m and 6)
+   * - R3-3
+     - The grid had no Metal5 over the standard cells, with the stock
+       TopMetal1 width, pitch and offset and no derivation, and the
+       integration notes described Metal5 straps that were not drawn.
+     - medium
+     - Metal5 straps over the whole core, each over a rail of its own net
+       at a pitch of ten rows, rails tapped at every TopMetal1 strap, and
+       TopMetal1 centred on the core. Sizes derived from the current and
+       the kit's limits (specification, Power grid).
+     - grid, ir (0.145%, run 6) and drc of the sign-off; the outline
+       check's Metal5 table
+   * - R3-4
+     - The IR sources were several hundred typed coordinates with no
+       generator, and the grid change moved the straps under them.
+     - medium
+     - signoff/power_sources.py writes them from the outline, the
+       TopMetal1 settings and the chip grid of the integration notes
+       (``make power-sources``).
+     - ir of the sign-off with the regenerated sources
+   * - R3-5
+     - The project's own checks had been seen to fail only by hand, on
+       copies outside the repository, and ``faults`` was not applicable.
+     - medium
+     - A fault entry for each own check of the final layout and netlist,
+       each planting one bad input and naming the message that must fail.
+     - faults of the sign-off
+   * - R3-6
+     - Mutant survivors rested on proofs kept outside the repository.
+     - medium
+     - Proofs of the survivors that cannot change a port, committed with
+       a control mutant that the same setup rejects, and the one survivor
+       that changes a port listed with its reason.
+     - ``make mutant-proofs`` (runs/mutant_proofs.rst)
+   * - R3-7
+     - scan_en and test_mode were held by case analysis in both modes, so
+       their trees were timed nowhere.
+     - medium
+     - The layout checks lift the case analysis in shift mode and bound
+       each port by the 40 ns cycle with its 10 ns budget.
+     - check_test_trees in ``make check-layout`` (run 4: scan_en 8.0 ns,
+       slack +20.8 ns; test_mode 4.7 ns, slack +22.9 ns)
+   * - R3-8
+     - The integration notes gave no outline figures, described Metal5
+       straps that were not drawn and referred to a Liberty model that was
+       not built.
+     - low
+     - Integration notes brought up to the rebuilt layout and the hand-off
+       set.
+     - ``make handoff`` and ``make check-handoff``
+   * - FR-1
+     - Final revision: UL = UR = 1023 and ULL = URR = 0 give a quotient of
+       1151, which the clamp cuts to 1023, but D is not chosen there, and
+       the specification itself proves that a chosen D lies between UL and
+       UR. The clamp was dead logic that no test can reach.
+     - medium
+     - D is the quotient itself, used only when chosen, with no clamp. An
+       assertion checks that a chosen D lies between UL and UR.
+     - model/test_model.py and the predictor assertion in every final
+       bench run
+   * - FR-2
+     - Final revision: at x = 359 with the line above flat at 1000, UR and
+       URR are substitutes (512), so D = 756 is chosen against UL = 1000 of
+       the base, and group 89 grows from 12 to 84 bits at k = 0.
+     - low
+     - D is chosen only where UR lies in the segment (x up to 358).
+       x = 359 chooses as in the base.
+     - model/test_model.py and the level case (G 1000, R/B 200) of both
+       revisions
+   * - FR-3
+     - Final revision: the select compared ``|bend| < gc`` with no negate
+       in the plan, so bend = -5 read as 4091 and D was skipped where it
+       was due.
+     - low
+     - The select tests ``bend < gc`` and ``-bend < gc`` side by side, from
+       the differences already formed for gl and gr.
+     - model/test_model.py; the final bench runs against the model
+   * - FR-4
+     - Final revision: both revisions read the same ID, while their coded
+       data differ, so software cannot tell them apart.
+     - low
+     - No change. The revisions must differ in nothing that the chip sees
+       but the coded data, the encoders and decoders of one block are
+       always of one revision, and the delivered views name the revision.
+     - None (by design)
 
 The tests named are runs of the top-level testbench (``+test=NAME``, with
 ``+test=long_frame`` outside the sign-off bench) and of the unit benches.

@@ -156,44 +156,132 @@ chain    clock      input         output
 * Chains are stitched by location, and the delivered netlist gives their
   order and length.
 
-Hand-off views
---------------
+Hand-off set
+------------
 
-The views below are those the chip takes for each revision. The make
-target that writes them (``make handoff REVISION=base`` or ``final``, into
-``build/handoff/``) is not written yet. Until then the routed layout's GDS,
-DEF, netlist and SPEF stand in build/luquillo_fbc/ after ``make signoff``.
+The chip takes the views below for each revision. ``make handoff`` writes
+them from the revision's routed layout into ``handoff/`` of its build folder
+(``BUILD=build/luquillo_fbc`` for the base, another folder for the final
+revision), and ``make check-handoff`` checks them. Every file name starts
+with ``luquillo_fbc``, and CORNER stands for ``slow_1p08V_125C``,
+``typ_1p20V_25C`` or ``fast_1p32V_m40C``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 42 40
+   :widths: 30 36 34
 
-   * - view
-     - file
+   * - file
      - content
-   * - layout
-     - luquillo_fbc.gds
-     - merged with the standard-cell and SRAM layouts
-   * - abstract
-     - luquillo_fbc.lef
-     - outline, pins, obstructions on Metal1 to Metal5, supply straps on
-       TopMetal1
-   * - timing model
-     - luquillo_fbc_slow_1p08V_125C.lib, luquillo_fbc_typ_1p20V_25C.lib,
-       luquillo_fbc_fast_1p32V_m40C.lib
-     - one per corner, functional mode, with the insertion delay
-   * - netlist
-     - luquillo_fbc.v
+     - made by
+   * - ``.gds``
+     - layout merged with the standard-cell and SRAM layouts
+     - copy of the routed GDS
+   * - ``.lef``
+     - outline, pins, obstructions on Metal1 to Metal5 and TopMetal1,
+       supply straps on TopMetal1, nothing on TopMetal2
+     - the layout tool's abstract, with its obstructions redrawn around
+       every pin at the layer's wide-metal spacing
+   * - ``_pins.csv``
+     - every pin shape: port, edge, layer, centre and size in um
+     - read from the routed database
+   * - ``.v``
      - routed netlist with the scan chains stitched
-   * - parasitics
-     - luquillo_fbc.spef
-     - extracted from the routed layout
-   * - constraints
-     - luquillo_fbc_func.sdc, luquillo_fbc_shift.sdc
-     - one per mode
-   * - pin placement
-     - luquillo_fbc_pins.def
-     - outline and every pin with its layer and position
+     - copy of the routed netlist
+   * - ``_CORNER.spef``
+     - parasitics of the routed layout
+     - extracted by the layout tool with the kit's RC rules
+   * - ``_func_CORNER.sdc``, ``_shift_CORNER.sdc``
+     - constraints of each mode, with every port delay as a number
+     - the project's constraints at that corner, with each budget moved
+       from the reference register to the mean clock arrival
+   * - ``_CORNER.lib``
+     - timing model of the functional mode
+     - written from the routed netlist, that corner's SPEF and its
+       functional constraints without the driving cells, one corner a
+       session
 
-The SRAM's fast timing view is characterized at -55 C, and the block's fast
-model is built with it.
+The kit's RC rules hold a single model, so the three SPEF files carry the
+same wires under the corner's name. The SRAM's fast timing view is
+characterized at -55 C, and the block's fast model is built with it.
+
+The figures below are from run 4, the base revision's signed-off layout.
+
+==============================  ==============================
+item                            run 4
+==============================  ==============================
+die                             2891.04 x 1459.08 um
+core                            2870.88 x 1436.40 um, at (10.08, 11.34) um
+signal pins, north, Metal2      297
+signal pins, south, Metal2      109
+signal pins, west, Metal3       63
+signal pins, east, Metal3       63
+supply straps, TopMetal1        38 VDD, 38 VSS, 2.2 um wide, full height
+==============================  ==============================
+
+Clock arrival
+~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at our registers, and
+the frame-memory controller must match the ``codec_clk`` figure of each
+corner. The mean is taken as the sign-off takes it, with the driving cell
+of the constraints at the clock pin. The range is the earliest and the
+latest arrival at the register and SRAM clock pins from an ideal edge at
+the clock pin, as the timing model sees it. The driving cell adds about
+0.07 ns on ``codec_clk`` and 0.17 ns on ``hclk``, whose pin has the larger
+load, so the mean of ``hclk`` lies above its range.
+
+=================  ===============  =================  ===============  =================
+corner             codec_clk mean   codec_clk range    hclk mean        hclk range
+=================  ===============  =================  ===============  =================
+slow_1p08V_125C    1.735 ns         1.127 to 2.061 ns  0.625 ns         0.472 to 0.502 ns
+typ_1p20V_25C      1.134 ns         0.742 to 1.307 ns  0.405 ns         0.311 to 0.335 ns
+fast_1p32V_m40C    0.784 ns         0.518 to 0.901 ns  0.272 ns         0.214 to 0.238 ns
+=================  ===============  =================  ===============  =================
+
+The hand-off SDC writes each budget as the budget plus the mean (inputs) or
+less the mean (outputs) of its corner, for example 4.84 + 1.735 = 6.575 ns
+on ``fm_rd_data`` at the slow corner.
+
+Using the timing model
+~~~~~~~~~~~~~~~~~~~~~~
+
+* Setup and hold include the block's 5% OCV derates. Clock-to-output and
+  the clock-tree arcs carry none, so the chip's own derates apply to them
+  as to any cell.
+* An output pin's capacitance is the block's wire behind it and counts in
+  the load of the arc.
+* Every pin has a max_transition of 0.3 ns, twice the slowest transition
+  that an sg13g2_buf_4 gives at one of our pins (0.15 ns at ``hclk``, slow
+  corner). Setup at an input is written with every other input at 0.3 ns,
+  which puts at most 2 ps on it against sharper edges.
+* The model cannot carry exceptions with ``-to``. The chip must keep the
+  bounds between ``codec_clk`` and ``hclk`` (7.44 ns, ignoring latency),
+  the bound of 16.44 ns from ``hresetn`` to ``codec_clk`` and the hold false
+  paths between the clocks in its own constraints.
+
+Checks of the set
+~~~~~~~~~~~~~~~~~
+
+``make check-handoff`` runs three checks, each of which prints a MISS line
+for every difference and fails on any:
+
+* The abstract's size, origin and every pin shape (port, layer, rectangle)
+  equal the routed DEF's, signals lie on Metal1 to Metal5, the supplies on
+  TopMetal1, and nothing lies on TopMetal2.
+* The abstract's outline and pins and the pin table equal the base
+  revision's exactly (``HANDOFF_BASE``, by default the base build's).
+  The final revision is done only when this passes.
+* At each corner the model's setup, hold and clock-to-output at every port
+  lie within 1% or 5 ps of flat timing of the routed netlist with that
+  corner's SPEF and functional constraints, without the driving cells and
+  the exceptions that the model cannot carry. The model is read at a slew
+  of 0 and at the constraints' load of 10 fF.
+
+On run 4 the first passes, the second passes against itself only, since
+the final revision is not built yet, and the third passes at the slow and
+typical corners. At the fast corner the model's setup at ``hwdata[0]``,
+``hwdata[3]`` and ``hwdata[4]`` is 9.3 to 9.7 ps above flat timing, where
+1% allows 8.3 to 9.1 ps. The error is pessimistic and the cause is not
+known yet. The largest differences elsewhere are 12.7 ps of setup at the
+typical corner (within 1%), 8.4 ps of clock-to-output and under 0.1 ps of
+hold.

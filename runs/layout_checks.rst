@@ -3,7 +3,11 @@ Layout checks seen to fail
 
 Each check of the final layout that the sign-off command does not make was
 run once on a layout spoiled on purpose, and failed there. The spoiled
-copies were made outside the repository from the DEF of run 0.
+copies were made outside the repository from the DEF of run 0. These
+checks, with the scan shift, the four-state reset check and the floorplan
+check, are now each held to a fault of their own by ``[[fault]]`` entries of
+the sign-off configuration, which the sign-off's faults check plants in a
+copy of the project and its build.
 
 Clock tree (``signoff/check_clock_tree.tcl``)
 ---------------------------------------------
