@@ -219,3 +219,19 @@ Not covered:
   itself is proved only on the unpacker's own RTL.
 * The unpacker's first proof checks its invariant only up to the first take
   after each reset, which is all that the argument uses.
+
+Mutant 19
+---------
+
+The panel beat's sof is the OR of the three lanes' sof at the head of their
+buffers (``beat_sof``), and the output register loads it in every cycle,
+also while no beat is ready. On a valid beat all three lanes carry the same
+sof, so lane 1's adds nothing there. While ``pnl_valid`` is low, the heads
+can hold stale entries, and six beats into a frame lane 1's stale entry is
+the earlier sof pixel while lanes 0 and 2 do not show it. The mutant then
+drives ``pnl_sof`` low where the design drives it high, in runs ``lines1``
+(at 15,315,000 ps) and ``resets`` (at 150,649,000 ps), both with
+``pnl_valid`` low. The interface leaves ``pnl_sof`` undefined while
+``pnl_valid`` is low (interface, Panel output), so no test may require either
+value, and the survivor stays. It is not a miss of a target: the draw's
+bars of 85% and 70% are met (27 of 30 and 19 of 20 caught in run 6).
