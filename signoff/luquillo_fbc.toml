@@ -169,7 +169,7 @@ needs = ["$build/6_final.spef", "$build/6_final.def"]
 
 [[fault]]
 name = "scan_enable_tree_slow"
-build = "python3 tests/faults/resistive_clock_wire.py $build/6_final.spef port_scan_en_core 5000"
+build = "python3 tests/faults/late_scan_enable.py constraints/luquillo_fbc_shift.sdc 35"
 command = "make check-layout BUILD=$build -o $build/6_final.def -o $build/6_final.spef -o $build/6_final.gds"
 says = "MISS scan_en tree misses the shift cycle"
 needs = ["$build/6_final.spef"]
