@@ -174,7 +174,7 @@ to FR-4 from the review of the final revision's specification).
        at a pitch of ten rows, rails tapped at every TopMetal1 strap, and
        TopMetal1 centred on the core. Sizes derived from the current and
        the kit's limits (specification, Power grid).
-     - grid, ir (0.145%, run 6) and drc of the sign-off; the outline
+     - grid, ir (0.139%, run 6) and drc of the sign-off; the outline
        check's Metal5 table
    * - R3-4
      - The IR sources were several hundred typed coordinates with no

@@ -13,8 +13,19 @@ Outline and pins
 ----------------
 
 The outline is a rectangle of about 2:1, with the long edges north and
-south. Its size follows from the base netlist at 51% utilization and is
-fixed at RTL freeze. The figures are set then, and both revisions keep them.
+south. Its size was set from the base netlist at 51% utilization at RTL
+freeze, and both revisions keep it. The final revision's floorplan reads
+the die, the core and every pin from the base's routed layout.
+
+=====================  ===============================================
+item                   both revisions
+=====================  ===============================================
+die                    2891.04 x 1459.08 um, origin at (0, 0)
+core                   2870.88 x 1436.40 um, at (10.08, 11.34) um
+standard-cell rows     CoreSite, 3.78 um, 380 rows
+signal pins            532 (297 north, 109 south, 63 west, 63 east)
+supply straps          38 VDD and 38 VSS on TopMetal1, full height
+=====================  ===============================================
 
 The pins are grouped by edge after the data flow, and the frame-memory port
 takes the long north edge with 297 of the 532 pins.
@@ -39,8 +50,11 @@ Power
 
 The supply pins are VDD and VSS. They are the block's TopMetal1 straps,
 which run north to south over the whole height of the block, the SRAMs
-included. Inside, Metal5 straps run east to west and Metal1 rails follow
-the cell rows. The SRAM array supply is tied to VDD inside the block.
+included: 2.2 um wide, one of each net every 75.6 um, VSS first, centred
+on the core (the first at x = 28.02 um, the last at x = 2863.02 um). Inside,
+Metal5 straps run east to west over the whole core, each over a Metal1 rail
+of its own net, one of each net every 37.8 um, and Metal1 rails follow the
+cell rows. The SRAM array supply is tied to VDD inside the block.
 
 The block draws nothing on TopMetal2. The chip's TopMetal2 grid runs east to
 west over the block, and the chip places TopVia2 at every crossing of its
@@ -54,9 +68,14 @@ the chip's share.
 
 For the block's IR analysis we assume that the chip's TopMetal2 straps
 carry VDD and VSS alternately with one strap of each net every 100 um over
-the whole height of the block. A coarser grid puts the sources further
-apart and raises the block's drop, so the chip's pitch must be 100 um or
-finer, or the block's analysis must be repeated with the chip's pitch.
+the whole height of the block (VDD at y = 50 + 100k um, VSS at
+y = 100 + 100k um). The sign-off's sources are written from this grid, the
+outline and our straps by signoff/power_sources.py. A coarser grid puts
+the sources further apart and raises the block's drop, so the chip's pitch
+must be 100 um or finer, or the block's analysis must be repeated with the
+chip's pitch. On this grid the block's own drop is 0.139% (1.66 mV)
+at 114.4 mW on the workload (base revision, run 6), and 0.139% (1.67 mV) at
+114.9 mW in the final revision (run 7).
 
 The engine clock gates open at each line start and close in blanking, so
 the block's supply current steps at the 300 kHz line rate.
@@ -155,6 +174,21 @@ chain    clock      input         output
 * Every port has a budget of 10 ns in shift.
 * Chains are stitched by location, and the delivered netlist gives their
   order and length.
+* No chain ends on a register that drives an output port, so a scan output
+  never loads a functional output.
+* ``scan_en`` and ``test_mode`` are held by case analysis in both modes of
+  the constraints, so their trees are timed by a check of their own, at the
+  slow corner with the sign-off's parasitics, against the 40 ns shift cycle
+  less the 10 ns port budget:
+
+  ==========  ==============================  ==============================
+  port        base, run 6                     final, run 7
+  ==========  ==============================  ==============================
+  scan_en     7.97 ns to 17,247 pins,         9.35 ns to 17,247 pins,
+              slack +21.13 ns                 slack +19.58 ns
+  test_mode   6.32 ns to 5,429 pins,          5.62 ns to 5,429 pins,
+              slack +22.92 ns                 slack +23.66 ns
+  ==========  ==============================  ==============================
 
 Hand-off set
 ------------
@@ -204,19 +238,13 @@ The kit's RC rules hold a single model, so the three SPEF files carry the
 same wires under the corner's name. The SRAM's fast timing view is
 characterized at -55 C, and the block's fast model is built with it.
 
-The figures below are from run 4, the base revision's signed-off layout.
-
-==============================  ==============================
-item                            run 4
-==============================  ==============================
-die                             2891.04 x 1459.08 um
-core                            2870.88 x 1436.40 um, at (10.08, 11.34) um
-signal pins, north, Metal2      297
-signal pins, south, Metal2      109
-signal pins, west, Metal3       63
-signal pins, east, Metal3       63
-supply straps, TopMetal1        38 VDD, 38 VSS, 2.2 um wide, full height
-==============================  ==============================
+The two revisions differ in nothing that the chip places or connects:
+the outline, every pin shape, the supply straps, the ports and the
+constraints' budgets are the same, which ``make check-handoff`` checks on
+the final revision's set against the base's. They differ in the coded data
+and, inside the block, in the clock tree and the paths behind the ports,
+so the chip takes each revision's own timing model. The clock insertion
+differs by up to 0.17 ns (table below).
 
 Clock arrival
 ~~~~~~~~~~~~~
@@ -226,21 +254,23 @@ the frame-memory controller must match the ``codec_clk`` figure of each
 corner. The mean is taken as the sign-off takes it, with the driving cell
 of the constraints at the clock pin. The range is the earliest and the
 latest arrival at the register and SRAM clock pins from an ideal edge at
-the clock pin, as the timing model sees it. The driving cell adds about
-0.07 ns on ``codec_clk`` and 0.17 ns on ``hclk``, whose pin has the larger
-load, so the mean of ``hclk`` lies above its range.
+the clock pin, as the timing model sees it. The figures are from the
+hand-off sets of run 6 (base) and run 7 (final).
 
-=================  ===============  =================  ===============  =================
-corner             codec_clk mean   codec_clk range    hclk mean        hclk range
-=================  ===============  =================  ===============  =================
-slow_1p08V_125C    1.735 ns         1.127 to 2.061 ns  0.625 ns         0.472 to 0.502 ns
-typ_1p20V_25C      1.134 ns         0.742 to 1.307 ns  0.405 ns         0.311 to 0.335 ns
-fast_1p32V_m40C    0.784 ns         0.518 to 0.901 ns  0.272 ns         0.214 to 0.238 ns
-=================  ===============  =================  ===============  =================
+=========  =================  ===============  =================  ===============  =================
+revision   corner             codec_clk mean   codec_clk range    hclk mean        hclk range
+=========  =================  ===============  =================  ===============  =================
+base       slow_1p08V_125C    1.989 ns         1.385 to 2.227 ns  0.599 ns         0.440 to 0.451 ns
+base       typ_1p20V_25C      1.291 ns         0.915 to 1.453 ns  0.386 ns         0.289 to 0.298 ns
+base       fast_1p32V_m40C    0.889 ns         0.644 to 1.007 ns  0.259 ns         0.203 to 0.211 ns
+final      slow_1p08V_125C    1.821 ns         1.223 to 2.126 ns  0.594 ns         0.447 to 0.456 ns
+final      typ_1p20V_25C      1.189 ns         0.812 to 1.344 ns  0.384 ns         0.293 to 0.301 ns
+final      fast_1p32V_m40C    0.822 ns         0.569 to 0.925 ns  0.259 ns         0.205 to 0.213 ns
+=========  =================  ===============  =================  ===============  =================
 
 The hand-off SDC writes each budget as the budget plus the mean (inputs) or
-less the mean (outputs) of its corner, for example 4.84 + 1.735 = 6.575 ns
-on ``fm_rd_data`` at the slow corner.
+less the mean (outputs) of its corner, for example 4.84 + 1.989 = 6.829 ns
+on ``fm_rd_data`` at the slow corner of the base revision.
 
 Using the timing model
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -277,11 +307,6 @@ for every difference and fails on any:
   the exceptions that the model cannot carry. The model is read at a slew
   of 0 and at the constraints' load of 10 fF.
 
-On run 4 the first passes, the second passes against itself only, since
-the final revision is not built yet, and the third passes at the slow and
-typical corners. At the fast corner the model's setup at ``hwdata[0]``,
-``hwdata[3]`` and ``hwdata[4]`` is 9.3 to 9.7 ps above flat timing, where
-1% allows 8.3 to 9.1 ps. The error is pessimistic and the cause is not
-known yet. The largest differences elsewhere are 12.7 ps of setup at the
-typical corner (within 1%), 8.4 ps of clock-to-output and under 0.1 ps of
-hold.
+On runs 6 and 7 all three checks pass at every corner for both revisions,
+and the final revision's outline, pins and pin table equal the base's. The
+largest difference of a model arc from flat timing is 2.4 ps.

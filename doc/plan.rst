@@ -582,18 +582,21 @@ cells, of which the encoders take 362,064, the decoders 511,269, the merge
 318,208 and the split 165,129). At 51% of the core outside the SRAMs and
 with the twelve SRAMs (96,267 um2 each) the core is 4.12 mm2, and at 2:1
 that gives the outline below. It is held since, and both revisions use it.
+The split's fifth read slots later brought the base netlist to 1,541,941
+um2 (51.9%), and the band and strip heights below are those of run 6, which
+the floorplan plans again from each netlist.
 
 =====================================  =====================  ==============
 item                                   size                   from
 =====================================  =====================  ==============
 die                                    2891.04 x 1459.08 um   core + margins
 core                                   2870.88 x 1436.40 um   51%, 2:1
-core outside the SRAMs                 2,968,533 um2          50.9% used
+core outside the SRAMs                 2,968,533 um2          51.9% used
 SRAM row with its pin-side keep-out    147.42 um              136.97 + 7.56
 SRAM row with its far-side keep-out    143.64 um              136.97 + 3.78
-north strip (merge, split)             275.94 um              70% local
-encoder band                           192.78 um              by area
-decoder band                           317.52 um              by area
+north strip (merge, split)             294.84 um              70% local
+encoder band                           185.22 um              by area
+decoder band                           306.18 um              by area
 south strip (control, register bank)   52.92 um               50% local
 =====================================  =====================  ==============
 
@@ -702,9 +705,8 @@ limits (technology LEF: Metal1 1 mA/um, Metal5 2 mA/um, TopMetal1 15 mA/um,
   crossing, and the straps take about 11% of the Metal5 tracks.
 
 The whole budget of 2% a rail (24 mV) is shared with the chip's grid. The
-block's own drop was 0.154% in run 4 with Metal5 only over the SRAMs. The
-sign-off IR check on the rebuilt layout gives the figure for this grid
-(README, targets table).
+sign-off's IR check gives the block's own drop as 0.139% (1.66 mV) on this
+grid (run 6), against 0.154% in run 4 with Metal5 only over the SRAMs.
 
 Scan
 ----
