@@ -7,3 +7,6 @@ run,netlist_cells,stage_reached,wns_ns,tns_ns,hold_ns,overflow_tracks,router_mar
 4,66185,gds,0.435,0.000,0.074,0,0,1654221,sign-off whole run,SIGNOFF PASS (29 checks); ir 0.154%; drc and lvs clean
 5,66185,global route,0.476,0.000,0.100,43,,1560261,flow estimate,regions by content and Metal5 over the core; all regions 56 to 71%
 5m,66185,global route,0.586,0.000,0.100,3,,1560558,flow estimate,engine cells padded 10%: regions at most 71%, engines 62.5%
+6,67149,gds,0.478,0.000,0.067,0,0,1705638,sign-off whole run,SIGNOFF PASS (30 checks); ir 0.139%; drc extra and lvs clean; faults 13 of 13
+7a,69652,gds,0.275,0.000,0.095,0,0,1725366,sign-off whole run,SIGNOFF FAIL on faults only: planted scan_en fault too weak for the final layout
+6r,67149,gds,0.478,0.000,0.067,0,0,1705638,sign-off release run,SIGNOFF PASS (31 checks with record); drc without the extra rules

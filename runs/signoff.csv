@@ -1,15 +1,29 @@
 name,figure,value
-luquillo_fbc,bench_line_cycles,363
-luquillo_fbc,cell_area_um2,1.65421e+06
-luquillo_fbc,core_area_um2,4.12373e+06
-luquillo_fbc,die_area_um2,4.21826e+06
-luquillo_fbc,excepted_endpoints,11752
-luquillo_fbc,exceptions,20
-luquillo_fbc,hold_slack_ns,0.073747
-luquillo_fbc,max_delays_ns,53.88
-luquillo_fbc,period_ns,7.44
-luquillo_fbc,power_mw,111.284
-luquillo_fbc,setup_slack_ns,0.435132
-luquillo_fbc,synth_cells,66173
-luquillo_fbc,timed_endpoints,79805
-luquillo_fbc,wire_length_um,4.56527e+06
+luquillo_fbc-base,bench_line_cycles,363
+luquillo_fbc-base,cell_area_um2,1.70564e+06
+luquillo_fbc-base,core_area_um2,4.12373e+06
+luquillo_fbc-base,die_area_um2,4.21826e+06
+luquillo_fbc-base,excepted_endpoints,11764
+luquillo_fbc-base,exceptions,20
+luquillo_fbc-base,hold_slack_ns,0.066654
+luquillo_fbc-base,max_delays_ns,53.88
+luquillo_fbc-base,period_ns,7.44
+luquillo_fbc-base,power_mw,114.426
+luquillo_fbc-base,setup_slack_ns,0.478452
+luquillo_fbc-base,synth_cells,67137
+luquillo_fbc-base,timed_endpoints,81407
+luquillo_fbc-base,wire_length_um,4.69063e+06
+luquillo_fbc-final,bench_line_cycles,365
+luquillo_fbc-final,cell_area_um2,1.72537e+06
+luquillo_fbc-final,core_area_um2,4.12373e+06
+luquillo_fbc-final,die_area_um2,4.21826e+06
+luquillo_fbc-final,excepted_endpoints,11764
+luquillo_fbc-final,exceptions,20
+luquillo_fbc-final,hold_slack_ns,0.094556
+luquillo_fbc-final,max_delays_ns,53.88
+luquillo_fbc-final,period_ns,7.44
+luquillo_fbc-final,power_mw,114.874
+luquillo_fbc-final,setup_slack_ns,0.275308
+luquillo_fbc-final,synth_cells,69640
+luquillo_fbc-final,timed_endpoints,81407
+luquillo_fbc-final,wire_length_um,4.78317e+06
