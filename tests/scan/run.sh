@@ -3,7 +3,7 @@ set -u
 cd "$(dirname "$0")/../.."
 netlist=${1:-build/luquillo_fbc/6_final.v}
 stitch_log=${2:-$(dirname "$netlist")/reports/scan_stitch.log}
-build=build/scan_shift
+build=$(dirname "$netlist")/scan_shift
 bench=tests/scan/scan_shift_tb.sv
 mkdir -p "$build"
 
@@ -34,12 +34,14 @@ fi
 
 # BUILD
 # The netlist takes minutes to compile, so the bench is rebuilt only when
-# the netlist, the bench or the cell models have changed.
+# the content of the netlist, the bench or the cell models has changed. Each
+# netlist has a build folder of its own beside it, so that one revision's
+# binary never serves another's netlist.
 binary=$build/obj/scan_shift
+inputs=$(cat "$netlist" "$bench" "$cells" | sha256sum | cut -d' ' -f1)
 start=$(date +%s)
-if [ ! -x "$binary" ] || [ "$netlist" -nt "$binary" ] || [ "$bench" -nt "$binary" ] \
-    || ! cmp -s "$cells" "$build/obj/cells.v"; then
-  rm -f "$binary"
+if [ ! -x "$binary" ] || [ "$inputs" != "$(cat "$build/obj/inputs.sum" 2>/dev/null)" ]; then
+  rm -f "$binary" "$build/obj/inputs.sum"
   if ! verilator --binary --timing --timescale 1ns/1ps -j 4 \
       -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
       -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
@@ -51,6 +53,7 @@ if [ ! -x "$binary" ] || [ "$netlist" -nt "$binary" ] || [ "$bench" -nt "$binary
     exit 1
   fi
   cp "$cells" "$build/obj/cells.v"
+  echo "$inputs" > "$build/obj/inputs.sum"
 fi
 echo "build $(( $(date +%s) - start )) s"
 
