@@ -89,4 +89,7 @@ hold, shift            +0.240 ns       +0.171 ns       +0.095 ns
   hand-off set equal to the base's in outline and pins, every model arc
   within 2.4 ps of flat timing.
 
-RELEASE_7
+Run 7b is ``make signoff REVISION=final SIGNOFF_ARGS=--release`` on the
+same layout at commit 011b269, with the stronger fault (runs/run8_release.rst):
+SIGNOFF PASS with 32 checks passed, the faults and the record among them.
+The figures equal run 7a's.

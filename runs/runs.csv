@@ -10,3 +10,4 @@ run,netlist_cells,stage_reached,wns_ns,tns_ns,hold_ns,overflow_tracks,router_mar
 6,67149,gds,0.478,0.000,0.067,0,0,1705638,sign-off whole run,SIGNOFF PASS (30 checks); ir 0.139%; drc extra and lvs clean; faults 13 of 13
 7a,69652,gds,0.275,0.000,0.095,0,0,1725366,sign-off whole run,SIGNOFF FAIL on faults only: planted scan_en fault too weak for the final layout
 6r,67149,gds,0.478,0.000,0.067,0,0,1705638,sign-off release run,SIGNOFF PASS (31 checks with record); drc without the extra rules
+7b,69652,gds,0.275,0.000,0.095,0,0,1725366,sign-off release run,SIGNOFF PASS (32 checks with frozen and record); drc without the extra rules
