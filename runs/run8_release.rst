@@ -47,7 +47,15 @@ base's model (built at 03:05), whose chains 0 and 3 are one flop longer and
 one flop shorter. The model now lives beside its netlist and is rebuilt on a
 change of content (commit b1e3c88). Rerun on the final revision's netlist:
 
-SCAN_RERUN
+.. code-block:: text
+
+   chain 0 codec_clk length 2417: pass, 0 of 200 bits wrong
+   chain 3 codec_clk length 2420: pass, 0 of 200 bits wrong
+   chain 7      hclk length 198: pass, 0 of 200 bits wrong
+   SCAN PASS
+
+(all eight chains pass, 0 of 200 bits wrong each; 12.6 minutes, most of it
+the model's build).
 
 The other own checks of the final revision passed in the same make call:
 insertion delay 2.269 ns (codec_clk) and 0.676 ns (hclk), port registers
