@@ -12,7 +12,7 @@ SRAM_SLOW_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_2
 # synthesize OUT_DIR: the netlist, reports and stages of the RTL
 define synthesize
 	mkdir -p $(1)
-	$(SYNTH_TOOL) tools/synth.tcl $(1) $(TOP) $(FUNC_SDC) $(RTL) > $(1)/synth.log 2>&1 \
+	$(SYNTH_TOOL) tools/synth.tcl $(1) $(TOP) $(SYNTH_SDC) $(RTL) > $(1)/synth.log 2>&1 \
 	    || { tail -20 $(1)/synth.log; exit 1; }
 	grep -E 'FLOW-040|^cells|^area' $(1)/synth.log
 endef
