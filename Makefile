@@ -34,6 +34,7 @@ HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 STAMPS := $(BUILD)/stamps
 NETLIST := $(BUILD)/synth.v
 FUNC_SDC := constraints/luquillo_fbc_func.sdc
+SYNTH_SDC := constraints/luquillo_fbc_synth.sdc
 SHIFT_SDC := constraints/luquillo_fbc_shift.sdc
 SIGNOFF := signoff/luquillo_fbc.toml
 SIGNOFF_ARGS :=
@@ -64,7 +65,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-$(STAMPS)/synth.sum: $(DESIGN) $(RTL) $(FUNC_SDC) tools/synth.tcl FORCE
+$(STAMPS)/synth.sum: $(DESIGN) $(RTL) $(FUNC_SDC) $(SYNTH_SDC) tools/synth.tcl FORCE
 	$(stamp)
 $(STAMPS)/floorplan.sum: $(NETLIST) flow/floorplan.tcl flow/settings.tcl $(FUNC_SDC) $(BASE_DEF) FORCE
 	$(stamp)

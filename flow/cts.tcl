@@ -220,13 +220,40 @@ foreach name {west east} {
     if {[llength [loads $spine_net]] > $clock_cluster_size} { error "spine $name drives more than $clock_cluster_size loads" }
 }
 puts "root drives [join [lmap iterm [loads $root_net] { plain_name [$iterm getInst] }] {, }]"
+
+# ENGINE BRANCHES
+# Below each engine gate hang the engine's own registers and the clock gates
+# that synthesis put in front of the engine's held registers. Each kind moves
+# onto a tap of its own, so that the two form branches that are padded apart:
+# the registers behind an inner gate would otherwise lag the engine's own
+# registers by the inner gate's delay (specification, Clock tree).
+proc engine_name {gate} {
+    string map {[ "" ] "" g_engine engine u_ "" _gate ""} [join [lrange [split [plain_name $gate] .] 0 1] _]
+}
+set engine_nets {}
+foreach gate $gates {
+    if {![is_engine_gate $gate]} continue
+    set net [[$gate findITerm GCLK] getNet]
+    lappend engine_nets [$net getName]
+    foreach kind {registers gates} {
+        set tap_loads [lmap iterm [loads $net] { if {[is_gate [$iterm getInst]] == ($kind eq "gates")} { set iterm } else continue }]
+        if {![llength $tap_loads]} continue
+        set name "[engine_name $gate]_$kind"
+        dict set taps $name [add_clock_buffer clock_tap_$name $clock_tap_buffer $net $tap_loads {*}[centroid $tap_loads]]
+    }
+}
 detailed_placement
 
 # TREES BELOW THE TAPS AND GATES
 # Only the nets below the trunk get a tree, each balanced in itself. The
 # branches are evened out afterwards.
 set tree_nets [lmap {name tap} $taps { [[$tap findITerm X] getNet] getName }]
-foreach gate $gates { lappend tree_nets [[[$gate findITerm GCLK] getNet] getName] }
+# An engine gate drives its two taps and, later, its SRAM buffers, and gets
+# no tree of its own.
+foreach gate $gates {
+    set name [[[$gate findITerm GCLK] getNet] getName]
+    if {$name ni $engine_nets} { lappend tree_nets $name }
+}
 lappend tree_nets [[[$block findBTerm hclk] getNet] getName]
 clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size $clock_cluster_size \
     -buf_list $clock_buffers -no_timing
@@ -250,16 +277,11 @@ dict for {inst gate} $sram_gate {
 estimate_parasitics -placement
 
 # BRANCHES
-# A branch is a tap or an engine gate with the registers below it. Each
+# A branch is a tap with the registers below it, through clock gates. Each
 # starts at the input pin that a padding buffer goes in front of.
 set branches {}
 dict for {name tap} $taps {
     dict set branches $name [list [$tap findITerm A] [sink_pins [[$tap findITerm X] getNet]]]
-}
-foreach gate $gates {
-    if {![is_engine_gate $gate]} continue
-    set name [string map {g_engine engine u_ ""} [lindex [split [plain_name $gate] .] 0]_[lindex [split [plain_name $gate] .] 1]]
-    dict set branches $name [list [$gate findITerm CLK] [sink_pins [[$gate findITerm GCLK] getNet]]]
 }
 proc report_branches {title} {
     global branches
@@ -289,11 +311,11 @@ proc pad {iterm count} {
 }
 set target [tcl::mathfunc::max {*}[dict values $means]]
 set step {}
-for {set round 1} {$round <= 4} {incr round} {
+for {set round 1} {$round <= 6} {incr round} {
     set added {}
     dict for {name branch} $branches {
         set delay [expr {[dict exists $step $name] ? [dict get $step $name] : $clock_pad_delay}]
-        set count [expr {round(($target - [dict get $means $name]) / $delay)}]
+        set count [expr {min(round(($target - [dict get $means $name]) / $delay), $clock_pad_round_max)}]
         if {$count < 1} continue
         pad [lindex $branch 0] $count
         dict set added $name $count
@@ -304,7 +326,10 @@ for {set round 1} {$round <= 4} {incr round} {
     set means [report_branches "branches after round $round of padding:"]
     dict for {name count} $added {
         set gain [expr {([dict get $means $name] - [dict get $before $name]) / $count}]
-        if {$gain > 0.01} { dict set step $name $gain }
+        # A first buffer can gain less than one further, as it also takes
+        # the load of the branch's input off the net above; a step below the
+        # least that a buffer adds is not learned.
+        if {$gain > $clock_pad_step_min} { dict set step $name $gain }
     }
 }
 

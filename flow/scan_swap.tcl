@@ -36,4 +36,47 @@ foreach flop $flops {
 }
 puts "scan flops: [llength $flops]"
 
+# CLOCK GATES
+# Synthesis ties the test enable of the clock gates that it infers low. Each
+# gets scan_en instead, as the engine gates have in the RTL, so that every
+# gate is open in shift. Cells that only drove those test enables go.
+set gates 0
+set tied {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
+    set iterm [$inst findITerm SCE]
+    set net [$iterm getNet]
+    if {$net eq $scan_enable} continue
+    if {$net ne "NULL"} { dict set tied [$net getName] $net }
+    $iterm disconnect
+    $iterm connect $scan_enable
+    incr gates
+}
+proc unloaded {net} {
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { return 0 } }
+    expr {![llength [$net getBTerms]]}
+}
+set removed 0
+set nets [dict values $tied]
+while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+        if {![unloaded $net]} continue
+        set driver [$net getFirstOutput]
+        set inputs {}
+        if {$driver ne "NULL"} {
+            set inst [$driver getInst]
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+            }
+            odb::dbInst_destroy $inst
+            incr removed
+        }
+        odb::dbNet_destroy $net
+        lappend next {*}$inputs
+    }
+    set nets [lsort -unique $next]
+}
+puts "clock gates given scan_en: $gates, cells removed behind their old test enables: $removed"
+
 write_db $results/2_2_scan.odb

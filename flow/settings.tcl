@@ -81,6 +81,8 @@ set clock_pad_buffer sg13g2_buf_2
 set clock_cluster_size 8              ;# the kit's fanout limit holds on clock nets too
 set clock_trunk_layers Metal4-Metal5
 set clock_pad_delay 0.1                ;# first guess for one padding buffer, refined per branch
+set clock_pad_step_min 0.05            ;# the least that one padding buffer adds
+set clock_pad_round_max 4              ;# padding buffers a branch takes in one round
 set sram_clock_lead 0.5               ;# SRAM clock pins ahead of their engine's registers
 set sram_clock_buffer sg13g2_buf_8
 # The flow's extraction reads setup about 0.25 ns better than the sign-off's

@@ -90,3 +90,8 @@ max = 448
 figure = "die_area_um2"
 min = 4218000
 max = 4218500
+
+# Power on the workload, for both revisions, from release 1.1 on.
+[[goal]]
+figure = "power_mw"
+max = 85.0
