@@ -72,3 +72,10 @@ define handoff_check
 	RESULTS=$(RESULTS) REPORTS=$(REPORTS) CORNER=$(3) \
 	    $(LAYOUT_TOOL) -exit $(1) > $(REPORTS)/$(2).log 2>&1
 endef
+
+# handoff_clock RESULTS LOG CORNER: the codec_clk arrivals that the hand-off
+# set in RESULTS/handoff gives at one corner
+define handoff_clock
+	RESULTS=$(1) CORNER=$(3) $(LAYOUT_TOOL) -exit signoff/check_handoff_clock.tcl \
+	    > $(REPORTS)/$(2).log 2>&1
+endef
