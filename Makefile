@@ -53,6 +53,16 @@ all: place
 ifeq ($(REVISION),final)
 $(BASE_DEF):
 	$(MAKE) REVISION=base route
+
+# The final revision's hand-off checks read the base's hand-off set, which
+# sign-off builds first where it is missing. The checks themselves build
+# nothing.
+BASE_HANDOFF := $(addprefix $(HANDOFF_BASE)/$(TOP),.v .lef _pins.csv \
+    $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef _func_$(corner).sdc))
+$(BASE_HANDOFF) &: | $(BASE_DEF)
+	$(MAKE) REVISION=base BUILD=$(BASE_BUILD) handoff
+
+signoff: $(BASE_HANDOFF)
 endif
 
 # CONTENT STAMPS
@@ -166,7 +176,7 @@ gds: $(RESULTS)/6_final.gds $(REPORTS)/layout_routed.png
 # The views that the chip takes for a revision, from its routed layout. Each
 # corner's constraints and timing model are written in sessions of their own,
 # because with several corners loaded the fast model gets the slow delays.
-.PHONY: handoff check-handoff check-handoff-abstract check-handoff-match check-handoff-timing
+.PHONY: handoff check-handoff check-handoff-abstract check-handoff-match check-handoff-timing check-handoff-clock
 
 $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)_pins.csv $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(TOP)_$(corner).spef) &: \
     $(STAMPS)/handoff_views.sum
@@ -233,12 +243,38 @@ check-handoff-timing:
 	done; \
 	exit $$status
 
+# The chip's frame-memory controller matches its clock to the mean codec_clk
+# arrival of the block, whichever revision it takes. The final revision's
+# mean is held to the base's at the slow corner and reported at the others,
+# each hand-off set and corner in a session of its own.
+check-handoff-clock:
+	mkdir -p $(REPORTS)
+	status=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+	    $(call handoff_clock,$(patsubst %/handoff,%,$(HANDOFF_BASE)),check_handoff_clock_base_$$corner,$$corner) || status=1; \
+	    $(call handoff_clock,$(RESULTS),check_handoff_clock_$$corner,$$corner) || status=1; \
+	done; \
+	python3 signoff/compare_handoff_clock.py $(REPORTS) $(REVISION) $(HANDOFF_CORNERS) || status=1; \
+	exit $$status
+
 check-handoff:
 	status=0; \
 	$(MAKE) --no-print-directory check-handoff-abstract || status=1; \
 	$(MAKE) --no-print-directory check-handoff-match || status=1; \
 	$(MAKE) --no-print-directory check-handoff-timing || status=1; \
+	if [ $(REVISION) = final ]; then \
+	    $(MAKE) --no-print-directory check-handoff-clock || status=1; \
+	else \
+	    echo "clock match not run: the base is the reference that the final revision is held to"; \
+	fi; \
 	exit $$status
+
+# The four-state reset check of the gated netlist: each reset alone and
+# both together, with a line pushed through after each, and every clock
+# gate's enable and gated clock known from the release on.
+.PHONY: xcheck-netlist
+xcheck-netlist: $(RESULTS)/6_final.v
+	bash tests/xcheck/run_netlist.sh $(RESULTS)/6_final.v
 
 # A random stream is shifted through every scan chain of the routed netlist
 # and must come out delayed by exactly the stitched length of the chain.
@@ -281,6 +317,7 @@ signoff: $(RESULTS)/6_final.gds $(REPORTS)/layout_routed.png handoff
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) check-handoff || status=1; \
 	bash $(SOURCE)/tests/xcheck/run.sh || status=1; \
+	bash tests/xcheck/run_netlist.sh $(RESULTS)/6_final.v || status=1; \
 	exit $$status
 
 # CI runs the same steps for both revisions, the base first, since the final
@@ -295,5 +332,6 @@ ci-revision:
 	signoff run $(SIGNOFF) $(SIGNOFF_VARS) --only lock,design,bench,coverage,mutants -j 8
 	$(MAKE) place
 	$(MAKE) check-floorplan
+	bash tests/xcheck/run_netlist.sh $(RESULTS)/3_3_place.v
 	$(MAKE) early
 	$(MAKE) equivalence

@@ -153,6 +153,15 @@ patch = "tests/faults/pnl_valid_unreset.patch"
 command = "bash tests/xcheck/run.sh"
 says = "pnl_valid is x after both resets"
 
+# The register that feeds one inferred gate's enable loses its reset, so the
+# enable is unknown after either reset.
+[[fault]]
+name = "gate_enable_unreset"
+build = "python3 tests/faults/unreset_gate_enable.py $build/6_final.v 'u_collector.clockgate$_12'"
+command = "bash tests/xcheck/run_netlist.sh $build/6_final.v"
+says = "clock gate u_collector.clockgate$_12 GATE is x after"
+needs = ["$build/6_final.v"]
+
 [[fault]]
 name = "sram_turned"
 build = "python3 tests/faults/turn_macro.py $build/3_3_place.def 'g_engine[2].u_encoder.u_ram_rb.u_macro' N"
