@@ -14,11 +14,11 @@ setup (246 buffers, 16 cells resized), then hold in both modes, and routed
 the changed nets again (three jumpers for antennas, no router marker).
 
 The first attempt repaired hold on the extracted wires with the 0.1 ns
-margin of the earlier stages. Laypnr padded every end below that margin and
-put in 1,792 hold buffers where 15 ends missed, and the script then stopped
-on an instance that the repair had removed while it was locked. The ECO now
-keeps 0.05 ns of hold in hand, since its wires are extracted, and it
-releases the locked cells by name.
+margin of the earlier stages. The hold repair padded every end below that
+margin and put in 1,792 hold buffers where 15 ends missed, and the script
+then stopped on an instance that the repair had removed while it was locked.
+The ECO now keeps 0.05 ns of hold in hand, since its wires are extracted,
+and it releases the locked cells by name.
 
 ========================  ===========  ===========
 figure (flow extraction)  before       after
