@@ -48,8 +48,12 @@ module fbc_fm_split
     end
   end
 
+  // The word is held between returns, so the fifteen slots behind it see no
+  // toggles on their data inputs while the bus carries no read data.
   always_ff @(posedge clk) begin
-    return_data <= fm_rd_data;
+    if (fm_rd_data_valid) begin
+      return_data <= fm_rd_data;
+    end
   end
 
   // DROP WINDOW
