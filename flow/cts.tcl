@@ -249,14 +249,24 @@ detailed_placement
 # branches are evened out afterwards.
 set tree_nets [lmap {name tap} $taps { [[$tap findITerm X] getNet] getName }]
 # An engine gate drives its two taps and, later, its SRAM buffers, and gets
-# no tree of its own.
+# no tree. A gate with no more registers than a clock buffer may drive gets
+# one small buffer beside it, since the gate's own output is too weak for
+# the clock slew limit.
+set gate_buffers 0
 foreach gate $gates {
-    set name [[[$gate findITerm GCLK] getNet] getName]
-    if {$name ni $engine_nets} { lappend tree_nets $name }
+    set net [[$gate findITerm GCLK] getNet]
+    if {[$net getName] in $engine_nets} continue
+    set gate_loads [loads $net]
+    if {[llength $gate_loads] > $clock_cluster_size} {
+        lappend tree_nets [$net getName]
+        continue
+    }
+    add_clock_buffer clock_leaf_[incr gate_buffers] $clock_gate_buffer $net $gate_loads {*}[center $gate]
 }
+puts "clock gates with a buffer of their own: $gate_buffers"
 lappend tree_nets [[[$block findBTerm hclk] getNet] getName]
 clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size $clock_cluster_size \
-    -buf_list $clock_buffers -no_timing
+    -buf_list $clock_buffers -sink_clustering_buffer $clock_leaf_buffer -no_timing
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -74,7 +74,12 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlygate4s
 # CLOCK TREE
 set clock_gate_cell sg13g2_slgcp_1
 set engine_gate_pattern {g_engine*_gate.u_cell}
-set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# The tree below the taps is built of buffers up to buf_8, and its leaves of
+# buf_4, which keeps the slew limit with eight clock pins and takes about
+# half the internal power of a buf_8.
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set clock_leaf_buffer sg13g2_buf_4
+set clock_gate_buffer sg13g2_buf_4   ;# behind each clock gate of up to eight registers
 set clock_trunk_buffer sg13g2_buf_16
 set clock_tap_buffer sg13g2_buf_8
 set clock_pad_buffer sg13g2_buf_2
