@@ -48,13 +48,15 @@ module fbc_fm_split
     end
   end
 
-  // The word is held between returns, so the fifteen slots behind it see no
-  // toggles on their data inputs while the bus carries no read data.
   always_ff @(posedge clk) begin
-    if (fm_rd_data_valid) begin
-      return_data <= fm_rd_data;
-    end
+    return_data <= fm_rd_data;
   end
+
+  // The fifteen slots see the returned word only while it is valid, so that
+  // their data inputs stay still while the bus carries no read data.
+  logic [127:0] return_word;
+
+  assign return_word = return_valid ? return_data : '0;
 
   // DROP WINDOW
   // Reads issued before a reset may still return up to 18 cycles after it,
@@ -251,7 +253,7 @@ module fbc_fm_split
       .reserve(grant[decoder]),
       .credit(credit[decoder]),
       .load(return_accept && return_tag.decoder == 2'(decoder)),
-      .load_data(return_data),
+      .load_data(return_word),
       .load_sol(return_tag.sol),
       .load_sof(return_tag.sof),
       .word_valid(dec_word_valid[decoder]),
