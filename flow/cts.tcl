@@ -192,20 +192,34 @@ foreach name {west east} x $channel_x {
         [expr {([lindex $rows 0] + $macro_height / 2.0) / $dbu}]]
     dict set spines $name $spine
 }
+# The gates of the merge's storage and the split's slots each drive a tree of
+# their own, while an inferred gate drives one buffer, so the two kinds take
+# separate taps: on one tap the inferred gates' registers came out 0.4 ns
+# ahead of the tap's mean.
+proc load_kind {inst} {
+    if {![is_gate $inst]} { return registers }
+    expr {[string match $::inferred_gate_pattern [plain_name $inst]] ? "gates" : "storage"}
+}
+
+# The codec reset synchronizer stays on the root net, ahead of the padded
+# branches. Its release reaches about 5,000 clear pins across the die
+# through a deep buffer tree, and launching it early gives that tree's
+# recovery paths the branches' insertion delay in hand.
 set taps {}
 proc add_taps {prefix net levels} {
     global taps clock_tap_buffer
     foreach band $levels {
-        foreach kind {registers gates} {
+        foreach kind {registers gates storage} {
             set tap_loads {}
             foreach iterm [loads $net] {
                 set inst [$iterm getInst]
                 if {[is_engine_gate $inst] || [string match clock_spine_* [$inst getName]]} continue
-                if {[is_gate $inst] != ($kind eq "gates")} continue
+                if {[string match $::reset_sync_pattern [plain_name $inst]]} continue
+                if {[load_kind $inst] ne $kind} continue
                 if {[level [lindex [center $inst] 1]] eq $band} { lappend tap_loads $iterm }
             }
             if {![llength $tap_loads]} continue
-            set name [expr {$kind eq "gates" ? "${prefix}${band}_gates" : "${prefix}${band}"}]
+            set name [expr {$kind eq "registers" ? "${prefix}${band}" : "${prefix}${band}_$kind"}]
             dict set taps $name [add_clock_buffer clock_tap_$name $clock_tap_buffer $net $tap_loads {*}[centroid $tap_loads]]
         }
     }
@@ -319,7 +333,15 @@ proc pad {iterm count} {
         add_clock_buffer clock_pad_[incr pad_index] $clock_pad_buffer [$iterm getNet] [list $iterm] $x $y
     }
 }
-set target [tcl::mathfunc::max {*}[dict values $means]]
+# Both revisions pad their branches to one set arrival, so that the chip's
+# frame-memory controller sees the same clock from either. A branch that is
+# later by itself raises the target and is named.
+set latest [tcl::mathfunc::max {*}[dict values $means]]
+set target [expr {max($clock_branch_target, $latest)}]
+if {$latest > $clock_branch_target} {
+    puts [format "WARNING branches reach %.3f ns before padding, over the target of %.3f ns" $latest $clock_branch_target]
+}
+puts [format "padding target %.3f ns" $target]
 set step {}
 for {set round 1} {$round <= 6} {incr round} {
     set added {}
@@ -437,5 +459,27 @@ puts [exec cat $reports/cts.rpt]
 report_clock_latency -digits 3 > $reports/cts_latency.rpt
 report_checks -path_delay max -group_path_count 5 -digits 3 > $reports/cts_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 3 > $reports/cts_hold.rpt
+
+# CLOCK GATE ENABLES
+# A gate's clock arrives ahead of its registers' by the gate and its buffer,
+# which its enable loses from the cycle. The lead of each gate and the
+# latest enables are reported before routing.
+set leads {}
+set enable_slacks {}
+foreach gate $gates {
+    set sinks [sink_pins [[$gate findITerm GCLK] getNet]]
+    if {![llength $sinks]} continue
+    lappend leads [expr {[mean_arrival $sinks] - [arrival [$gate findITerm CLK]]}]
+    lappend enable_slacks [get_property [sta_pin [$gate findITerm GATE]] slack_max]
+}
+set leads [lsort -real $leads]
+set report [open $reports/cts_gates.rpt w]
+puts $report [format "clock gates %d, lead of the registers over the gate's clock %.3f to %.3f ns, median %.3f ns" \
+    [llength $leads] [lindex $leads 0] [lindex $leads end] [lindex $leads [expr {[llength $leads] / 2}]]]
+puts $report [format "enable slack at the slow corner: worst %.3f ns, %d enables under 0.5 ns" \
+    [tcl::mathfunc::min {*}$enable_slacks] [llength [lmap slack $enable_slacks { if {$slack < 0.5} { set slack } else continue }]]]
+close $report
+puts [exec cat $reports/cts_gates.rpt]
+report_checks -path_delay max -corner slow -to [get_pins -hierarchical */GATE] -group_path_count 5 -digits 3 >> $reports/cts_gates.rpt
 
 write_db $results/4_1_cts.odb

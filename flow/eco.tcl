@@ -24,7 +24,9 @@ set block [ord::get_db_block]
 # the router's markers. The ECO runs only where one of them fails. Hold
 # counts as missed below the ECO's hold margin, because the sign-off's
 # minimum RC reads a port's hold up to 0.04 ns lower than this extraction
-# (run 6: +0.032 here, -0.007 ns in the sign-off).
+# (run 6: +0.032 here, -0.007 ns in the sign-off). Setup counts as missed
+# below its own margin for the same reason at maximum RC (run 9: +0.043 here,
+# -0.011 ns in the sign-off).
 proc misses {} {
     set found {}
     foreach sdc [list $::func_sdc $::shift_sdc] mode {func shift} {
@@ -33,7 +35,7 @@ proc misses {} {
         foreach corner {slow fast} {
             foreach kind {max min} {
                 set slack [sta::worst_slack -$kind -corner $corner]
-                if {$slack < ($kind eq "min" ? $::eco_hold_margin : 0)} { lappend found [format "%s %s %s %.3f" $mode $corner $kind $slack] }
+                if {$slack < ($kind eq "min" ? $::eco_hold_margin : $::eco_setup_margin)} { lappend found [format "%s %s %s %.3f" $mode $corner $kind $slack] }
             }
         }
     }
@@ -61,7 +63,7 @@ if {[llength $before] || $markers} {
     # state of the logic. They are taken out and hold is repaired again after
     # setup, which puts back only what the paths need now.
     set late_holds {}
-    foreach end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    foreach end [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 1000 -endpoint_path_count 1] {
         foreach pin [[$end path] pins] {
             set inst [$pin instance]
             if {[get_property $pin direction] ne "output" || [get_property $inst ref_name] ni [concat $hold_cells $hold_buffers]} continue

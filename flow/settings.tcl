@@ -74,6 +74,8 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlygate4s
 # CLOCK TREE
 set clock_gate_cell sg13g2_slgcp_1
 set engine_gate_pattern {g_engine*_gate.u_cell}
+set inferred_gate_pattern {*.clockgate$_*}  ;# gates that synthesis infers
+set reset_sync_pattern {u_codec_reset_sync.*}  ;# clocked from the root, ahead of the tree
 # The tree below the taps is built of buffers up to buf_8, and its leaves of
 # buf_4, which keeps the slew limit with eight clock pins and takes about
 # half the internal power of a buf_8.
@@ -85,6 +87,7 @@ set clock_tap_buffer sg13g2_buf_8
 set clock_pad_buffer sg13g2_buf_2
 set clock_cluster_size 8              ;# the kit's fanout limit holds on clock nets too
 set clock_trunk_layers Metal4-Metal5
+set clock_branch_target 2.45          ;# mean arrival of every branch at the tree stage, slow corner
 set clock_pad_delay 0.1                ;# first guess for one padding buffer, refined per branch
 set clock_pad_step_min 0.05            ;# the least that one padding buffer adds
 set clock_pad_round_max 4              ;# padding buffers a branch takes in one round
@@ -95,6 +98,7 @@ set sram_clock_buffer sg13g2_buf_8
 set setup_margin 0.3
 set hold_margin 0.1                   ;# the SRAM inputs need it at the slow corner
 set eco_hold_margin 0.05
+set eco_setup_margin 0.1
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set hold_buffers {sg13g2_buf_1 sg13g2_buf_2}  ;# what hold repair also takes
 set port_buffer sg13g2_buf_4
