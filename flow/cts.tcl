@@ -201,10 +201,6 @@ proc load_kind {inst} {
     expr {[string match $::inferred_gate_pattern [plain_name $inst]] ? "gates" : "storage"}
 }
 
-# The codec reset synchronizer stays on the root net, ahead of the padded
-# branches. Its release reaches about 5,000 clear pins across the die
-# through a deep buffer tree, and launching it early gives that tree's
-# recovery paths the branches' insertion delay in hand.
 set taps {}
 proc add_taps {prefix net levels} {
     global taps clock_tap_buffer
@@ -214,7 +210,6 @@ proc add_taps {prefix net levels} {
             foreach iterm [loads $net] {
                 set inst [$iterm getInst]
                 if {[is_engine_gate $inst] || [string match clock_spine_* [$inst getName]]} continue
-                if {[string match $::reset_sync_pattern [plain_name $inst]]} continue
                 if {[load_kind $inst] ne $kind} continue
                 if {[level [lindex [center $inst] 1]] eq $band} { lappend tap_loads $iterm }
             }
@@ -262,6 +257,13 @@ detailed_placement
 # Only the nets below the trunk get a tree, each balanced in itself. The
 # branches are evened out afterwards.
 set tree_nets [lmap {name tap} $taps { [[$tap findITerm X] getNet] getName }]
+# Half the perimeter of the box around some loads, in um.
+proc span {iterms} {
+    set xs [lmap iterm $iterms { lindex [center [$iterm getInst]] 0 }]
+    set ys [lmap iterm $iterms { lindex [center [$iterm getInst]] 1 }]
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
 # An engine gate drives its two taps and, later, its SRAM buffers, and gets
 # no tree. A gate with no more registers than a clock buffer may drive gets
 # one small buffer beside it, since the gate's own output is too weak for
@@ -275,12 +277,61 @@ foreach gate $gates {
         lappend tree_nets [$net getName]
         continue
     }
-    add_clock_buffer clock_leaf_[incr gate_buffers] $clock_gate_buffer $net $gate_loads {*}[center $gate]
+    set master [expr {[span $gate_loads] > $clock_gate_span_max ? $clock_tap_buffer_small : $clock_gate_buffer}]
+    add_clock_buffer clock_leaf_[incr gate_buffers] $master $net $gate_loads {*}[center $gate]
 }
 puts "clock gates with a buffer of their own: $gate_buffers"
 lappend tree_nets [[[$block findBTerm hclk] getNet] getName]
 clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size $clock_cluster_size \
     -buf_list $clock_buffers -sink_clustering_buffer $clock_leaf_buffer -no_timing
+
+# FANOUT
+# The tree builder can leave the root of a small tree driving more than
+# eight loads. Such a net gets one more level: its loads are split in halves
+# along the longer side until each group fits, and each group gets a buffer
+# at its centre.
+proc halves {iterms} {
+    set axis [expr {[span_x $iterms] >= [span_y $iterms] ? 0 : 1}]
+    set sorted [lsort -real -index 0 [lmap iterm $iterms { list [lindex [center [$iterm getInst]] $axis] $iterm }]]
+    set middle [expr {[llength $sorted] / 2}]
+    list [lmap pair [lrange $sorted 0 [expr {$middle - 1}]] { lindex $pair 1 }] [lmap pair [lrange $sorted $middle end] { lindex $pair 1 }]
+}
+proc span_x {iterms} {
+    set xs [lmap iterm $iterms { lindex [center [$iterm getInst]] 0 }]
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}
+}
+proc span_y {iterms} {
+    set ys [lmap iterm $iterms { lindex [center [$iterm getInst]] 1 }]
+    expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+proc tree_drivers {net} {
+    set found [list $net]
+    foreach iterm [loads $net] {
+        set inst [$iterm getInst]
+        if {[is_buffer $inst]} {
+            lappend found {*}[tree_drivers [[$inst findITerm X] getNet]]
+        } elseif {[is_gate $inst]} {
+            lappend found {*}[tree_drivers [[$inst findITerm GCLK] getNet]]
+        }
+    }
+    return $found
+}
+set fanout_buffers 0
+foreach port {codec_clk hclk} {
+    foreach net [tree_drivers [[$block findBTerm $port] getNet]] {
+        set net_loads [loads $net]
+        if {[llength $net_loads] <= $clock_cluster_size} continue
+        set groups [list $net_loads]
+        while {[llength $groups] < int(ceil([llength $net_loads] / double($clock_cluster_size)))} {
+            set groups [concat {*}[lmap group $groups { halves $group }]]
+        }
+        foreach group $groups {
+            add_clock_buffer clock_fanout_[incr fanout_buffers] $clock_tap_buffer $net $group {*}[centroid $group]
+        }
+    }
+}
+puts "clock nets split for fanout: $fanout_buffers buffers"
+detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -185,6 +185,107 @@ foreach chain $chains {
     incr index
 }
 
+# RESET TREE
+# Placement buffers the codec reset as one net of about 5,000 clear pins, and
+# later repairs string its buffers from unit to unit, up to 60 deep, which
+# cost the farthest clear pins their recovery margin. The buffers are taken
+# out and the clear pins get a tree of their own: they are split in halves
+# along the longer side into groups of at most eight, level by level, with
+# a buffer at the centre of each group's pins. The tree is kept out of the
+# later repairs.
+proc is_buffer {inst} { string match sg13g2_buf_* [[$inst getMaster] getName] }
+proc reset_root {iterm} {
+    set net [$iterm getNet]
+    while {[set driver [$net getFirstOutput]] ne "NULL" && [is_buffer [$driver getInst]]} {
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $net
+}
+proc pin_place {iterm} {
+    set box [[$iterm getInst] getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+proc halves {pins} {
+    set places [lmap iterm $pins { pin_place $iterm }]
+    set xs [lmap place $places { lindex $place 0 }]
+    set ys [lmap place $places { lindex $place 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lmap pair [lsort -integer -index 0 [lmap iterm $pins place $places { list [lindex $place $axis] $iterm }]] { lindex $pair 1 }]
+    set middle [expr {[llength $sorted] / 2}]
+    list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]
+}
+set reset_buffers {}
+proc reset_tree {net pins depth} {
+    global block db reset_buffers reset_fanout reset_tree_buffers
+    if {[llength $pins] <= $reset_fanout} {
+        foreach iterm $pins { $iterm disconnect; $iterm connect $net }
+        return
+    }
+    set levels [expr {int(ceil(log([llength $pins]) / log($reset_fanout)))}]
+    set count [expr {min($reset_fanout, int(ceil([llength $pins] / pow($reset_fanout, $levels - 1))))}]
+    set groups [list $pins]
+    while {[llength $groups] < $count} {
+        set groups [concat {*}[lmap group $groups { halves $group }]]
+    }
+    set master [$db findMaster [lindex $reset_tree_buffers [expr {min($depth, [llength $reset_tree_buffers] - 1)}]]]
+    foreach group $groups {
+        set places [lmap iterm $group { pin_place $iterm }]
+        set x [expr {round([tcl::mathop::+ {*}[lmap place $places { lindex $place 0 }]] / double([llength $group]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap place $places { lindex $place 1 }]] / double([llength $group]))}]
+        set name reset_tree_[llength $reset_buffers]
+        set buffer [odb::dbInst_create $block $master $name]
+        set output [odb::dbNet_create $block ${name}_out]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $output
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set region [[[lindex $group 0] getInst] getGroup]
+        if {$region ne "NULL"} { $region addInst $buffer }
+        lappend reset_buffers $buffer
+        reset_tree $output $group [expr {$depth + 1}]
+    }
+}
+set roots {}
+foreach inst [$block getInsts] {
+    set pin [$inst findITerm RESET_B]
+    if {$pin ne "NULL" && [$pin getNet] ne "NULL"} { dict incr roots [[reset_root $pin] getName] }
+}
+set reset_net [$block findNet [lindex [lsort -stride 2 -index 1 -integer -decreasing $roots] 0]]
+set clears {}
+set old_buffers {}
+set nets [list $reset_net]
+while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_buffer $inst]} {
+            lappend old_buffers $inst
+            lappend nets [[$inst findITerm X] getNet]
+        } else {
+            lappend clears $iterm
+        }
+    }
+}
+foreach iterm $clears {
+    $iterm disconnect
+    $iterm connect $reset_net
+}
+foreach inst $old_buffers {
+    set net [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+reset_tree $reset_net $clears 0
+detailed_placement
+foreach buffer $reset_buffers {
+    $buffer setDoNotTouch 1
+    [[$buffer findITerm X] getNet] setDoNotTouch 1
+}
+$reset_net setDoNotTouch 1
+puts "reset tree: [llength $clears] clear pins of [$reset_net getName], [llength $old_buffers] buffers taken out, [llength $reset_buffers] placed"
+
 # TEST CONTROL TREES
 # scan_en, test_mode and the resets reach thousands of pins. repair_design
 # builds their buffer trees, with the other nets over the fanout limit.

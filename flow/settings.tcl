@@ -55,6 +55,8 @@ set scan_chains_codec 7
 set scan_chain_bus 7
 set synchronizer_patterns {*_sync.first_stage*}
 set scan_row_height 15.12             ;# rows that a chain crosses in turn
+set reset_tree_buffers {sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_8}  ;# codec reset tree by depth
+set reset_fanout 8
 
 # POWER GRID
 set rail_width 0.44
@@ -75,13 +77,14 @@ set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlygate4s
 set clock_gate_cell sg13g2_slgcp_1
 set engine_gate_pattern {g_engine*_gate.u_cell}
 set inferred_gate_pattern {*.clockgate$_*}  ;# gates that synthesis infers
-set reset_sync_pattern {u_codec_reset_sync.*}  ;# clocked from the root, ahead of the tree
 # The tree below the taps is built of buffers up to buf_8, and its leaves of
-# buf_4, which keeps the slew limit with eight clock pins and takes about
-# half the internal power of a buf_8.
+# buf_2, which keeps the slew limit with eight nearby clock pins and takes
+# about a quarter of the internal power of a buf_8.
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-set clock_leaf_buffer sg13g2_buf_4
-set clock_gate_buffer sg13g2_buf_4   ;# behind each clock gate of up to eight registers
+set clock_leaf_buffer sg13g2_buf_2
+set clock_gate_buffer sg13g2_buf_2   ;# behind each clock gate of up to eight registers
+set clock_tap_buffer_small sg13g2_buf_4  ;# behind a gate whose registers spread wider
+set clock_gate_span_max 100.0          ;# um of half perimeter that a buf_2 drives within 150 ps
 set clock_trunk_buffer sg13g2_buf_16
 set clock_tap_buffer sg13g2_buf_8
 set clock_pad_buffer sg13g2_buf_2
