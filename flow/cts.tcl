@@ -282,8 +282,18 @@ foreach gate $gates {
 }
 puts "clock gates with a buffer of their own: $gate_buffers"
 lappend tree_nets [[[$block findBTerm hclk] getNet] getName]
-clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size $clock_cluster_size \
-    -buf_list $clock_buffers -sink_clustering_buffer $clock_leaf_buffer -no_timing
+
+# The trees below the storage gates are built first, with buf_4 leaves. They
+# are the deepest and widest of the tree, their gates are open in under 1%
+# of the cycles, and with buf_2 leaves their last registers reached 3.02 ns.
+set storage_nets [lmap gate $gates {
+    set net [[$gate findITerm GCLK] getNet]
+    if {[$net getName] in $tree_nets && [load_kind $gate] eq "storage"} { $net getName } else continue
+}]
+clock_tree_synthesis -clk_nets $storage_nets -sink_clustering_size $clock_cluster_size \
+    -buf_list $clock_buffers -sink_clustering_buffer $clock_tap_buffer_small -no_timing
+clock_tree_synthesis -clk_nets [lmap name $tree_nets { if {$name ni $storage_nets} { set name } else continue }] \
+    -sink_clustering_size $clock_cluster_size -buf_list $clock_buffers -sink_clustering_buffer $clock_leaf_buffer -no_timing
 
 # FANOUT
 # The tree builder can leave the root of a small tree driving more than
