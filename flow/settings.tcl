@@ -90,7 +90,12 @@ set clock_tap_buffer sg13g2_buf_8
 set clock_pad_buffer sg13g2_buf_2
 set clock_cluster_size 8              ;# the kit's fanout limit holds on clock nets too
 set clock_trunk_layers Metal4-Metal5
-set clock_branch_target 2.45          ;# mean arrival of every branch at the tree stage, slow corner
+# Mean arrival of every branch at the tree stage, slow corner. From the same
+# target the final revision's routed tree came out 0.068 ns earlier than the
+# base's, and 0.061 ns later with 0.07 ns more (the padding moves in whole
+# buffers), so its target is 0.035 ns higher and both give the frame-memory
+# controller one mean (run 11, hand-off clock check).
+set clock_branch_target [dict get {base 2.45 final 2.485} $revision]
 set clock_pad_delay 0.1                ;# first guess for one padding buffer, refined per branch
 set clock_pad_step_min 0.05            ;# the least that one padding buffer adds
 set clock_pad_round_max 4              ;# padding buffers a branch takes in one round
