@@ -5,7 +5,9 @@ Before design work the plan was checked by working concrete cases through
 it, and every fault that could be shown is listed here with its fix and the
 test or run that covers it (R2-1 to R2-3 come from a second reading of the
 plan, R3-1 to R3-8 from a reading of the signed-off base revision, and FR-1
-to FR-4 from the review of the final revision's specification).
+to FR-4 from the review of the final revision's specification). CG-1 to
+CG-4 come from a reading of the clock-gating plan of release 1.1, and CR-1
+and CR-2 from the review of that plan.
 
 .. list-table::
    :header-rows: 1
@@ -249,6 +251,76 @@ to FR-4 from the review of the final revision's specification).
        but the coded data, the encoders and decoders of one block are
        always of one revision, and the delivered views name the revision.
      - None (by design)
+   * - CG-1
+     - Gates in series: 6,100 candidates of the decoders and encoders sit
+       behind an engine gate. As plain loads of the engine's branch, their
+       registers would lag the engine's own by the inner gate's delay (0.26
+       to 0.44 ns slow, about 0.12 ns fast), so an ungated-to-gated path
+       without its hold multiplexer misses hold at the fast corner, and
+       gated-to-ungated paths lose that lead from setup.
+     - high
+     - Below each engine gate the engine's registers and its inner gates
+       take a tap each, and both are padded to the common target. The tree
+       stage reports every branch and every gate's lead, and the enables'
+       slack before routing.
+     - Tree stage branch table (run 9g: all branches 2.42 to 2.55 ns);
+       sign-off slack at every corner in both modes (runs 10 and 11)
+   * - CG-2
+     - The frame-memory write stage's 147 held port registers along about
+       1,435 um of the north edge share one enable. One gate for them needs
+       two buffer levels and about 700 um of wire below it, 0.3 to 0.6 ns,
+       against the 0.3 ns port-register bound.
+     - high
+     - Port registers are not gated. Synthesis finds them from the
+       budgeted ports, as the layout's clock check does, and leaves them on
+       the register taps.
+     - ``make check-layout`` (port registers within 0.3 ns of the mean) and
+       the sign-off's port skew, runs 10 and 11
+   * - CG-3
+     - The four-state reset check ran on the RTL, where an inferred gate
+       does not exist, watched only the ports, carried no traffic and
+       applied both resets together, so an unknown gate enable after reset
+       went unseen.
+     - medium
+     - The check also runs on the routed netlist with the kit's cell
+       models: each reset alone and both together, a two-line frame pushed
+       through after each, and every gate's enable and gated clock must be
+       known from the release on. A fault takes the reset off one enable's
+       source register.
+     - ``tests/xcheck/run_netlist.sh`` in ``make signoff`` and CI; fault
+       ``gate_enable_unreset``
+   * - CG-4
+     - The revision clock match named the wrong mean: 2.214 and 2.046 ns
+       are the means over all codec_clk registers, the reference of the
+       port budgets, and the two revisions differed by 0.17 ns there.
+     - medium
+     - Both revisions pad every branch to one set arrival. An own check
+       holds the final's mean within 50 ps of the base's at the slow corner
+       across the two hand-off sets, with each revision's port registers
+       within 0.3 ns of its own mean, and reports the other corners.
+     - ``make check-handoff-clock`` (in ``make signoff`` of the final);
+       fault ``handoff_clock_late``
+   * - CR-1
+     - An engine gate drives four buffer inputs (two taps and two SRAM
+       buffers). From the slow Liberty the gate reaches 150 ps of slew at
+       about 21 fF, and four buf_8 inputs alone are 32 fF, so a clock slew
+       limit at the slow corner would fail there.
+     - medium
+     - No change. The sign-off's clock slew limit of 150 ps applies at the
+       typical corner, where the engine gates' outputs stay within it, and
+       the constraints set no slew limit on clock paths, so the slow corner
+       is held only to the library's limit.
+     - The sign-off's clock slew check at the typical corner and its
+       electrical check at every corner (runs 10 and 11)
+   * - CR-2
+     - The plan did not show that 85 mW closes: its own items leave about
+       93.5 mW unless the leaf tree saves about 8.5 mW more, which it did
+       not estimate.
+     - medium
+     - The run records give the measured total by class after every step,
+       and a fallback (masking the split's return word) was taken when the
+       gated registers alone left 90.4 mW.
+     - Sign-off power on the workload, runs 9 to 11
 
 The tests named are runs of the top-level testbench (``+test=NAME``, with
 ``+test=long_frame`` outside the sign-off bench) and of the unit benches.

@@ -572,6 +572,17 @@ hclk       hclk        20 ns    40 ns    fbc_ahb_regs
 * Each engine has one fbc_clock_gate opened by fbc_ctrl and closed during
   blanking. Its test enable is ``scan_en``. The engine's SRAMs are clocked
   from the same gate.
+* From release 1.1 synthesis also gates the registers that hold their value
+  through a multiplexer (see Power). Every clock gate, instantiated or
+  inferred, is the kit's latch-based gate with a test enable, and every test
+  enable is ``scan_en``. In shift all gates are open, so every chain shifts
+  on every edge. In capture (``scan_en`` low) each gate follows its enable as
+  in function, so a register behind a closed gate keeps its value, and the
+  test program computes the capture with the gates as they are.
+* The gates' latches are transparent while the clock is low, so an enable
+  needs no reset of its own. Every enable is computed from registers that a
+  reset clears or from ports, so it is known from the first edge after
+  either reset (Verification: the netlist reset check).
 
 Floorplan
 ---------
@@ -651,15 +662,109 @@ Clock tree
 
 Each clock enters at the south edge. A root buffer at the pin drives one
 spine up each of the two channels, and each spine drives the engine clock
-gates beside it directly, plus taps for the registers and for the other
-clock gates (the merge's storage gates and the split's slot gates). The
-tree builder works only below these nets, with at most eight loads a
-driver, as the library's fanout limit requires. Early branches are padded to
-within about 0.1 ns of the latest. The SRAM clock pins are taken off the
-tree before it is built, and each gets its own buffer beside its engine's
-gate, so that the SRAMs are clocked 0.44 to 0.54 ns ahead of the engine's
-registers. In run 4 the insertion delay is at most 2.23 ns on codec_clk and
-0.73 ns on hclk, and the port registers lie within 0.254 ns of their mean.
+gates beside it directly, plus three taps at each level: one for the
+registers, one for the merge's storage gates and the split's slot gates,
+and one for the gates that synthesis infers outside the engines. A storage
+gate drives a tree of its own and an inferred gate drives one buffer, so on
+a shared tap the inferred gates' registers came out 0.4 ns ahead of the
+tap's mean. The codec reset synchronizer hangs on the root net itself: its
+release reaches about 5,000 clear pins through a deep buffer tree, and
+clocking it ahead of the padded branches gives that tree's recovery paths
+about 2 ns more. Below each
+engine gate the engine's own registers and the gates that synthesis put
+inside the engine get a tap each, so that they are two branches. The tree
+builder works only below these nets, with at most eight loads a driver, as
+the library's fanout limit requires. It uses buffers up to buf_8 and buf_4
+at the leaves. An inferred gate drives one buf_4 beside it, which drives its
+four to eight registers, because the gate's own output would leave them
+about 280 ps of slew at the typical corner against the 150 ps limit.
+
+Every branch is padded to a mean arrival of 2.45 ns at the slow corner, as
+the tree stage estimates it. The set value, rather than the latest branch,
+is the target because the chip's frame-memory controller matches the
+block's clock, and both revisions must give it the same mean (within 50 ps
+at the slow corner, checked across the two hand-off sets). A branch that is
+later by itself is named by the tree stage and raises the target. The SRAM
+clock pins are taken off the tree before it is built, and each gets its own
+buffer beside its engine's gate, so that the SRAMs are clocked about 0.5 ns
+ahead of the engine's registers.
+
+The registers behind an inner gate of an engine would otherwise lag the
+engine's own registers by the gate and its buffer (0.31 to 0.45 ns at the
+slow corner, about 0.12 ns at the fast corner). A path from an ungated
+register into a gated one that has lost its hold multiplexer would then
+miss hold at the fast corner, and gated-to-ungated paths would lose that
+lag from setup. With a tap for each kind the two branches are padded to the
+same mean, and the tree stage reports both per engine.
+
+Power
+-----
+
+The workload (``+test=workload``) is the reference. Release 1.0 drew
+114.4 mW on it, of which registers took 69.6 mW and the clock tree most of
+34.0 mW. 8,399 registers held their value through a multiplexer that feeds
+Q back, because the kit has no flop with an enable, and their clock pins and
+the leaf tree above them switched every cycle. Release 1.1 must draw at most
+85 mW in each revision with every other target of release 1.0 kept.
+
+Registers
+~~~~~~~~~
+
+Synthesis turns the enable of each held register into a clock gate of the
+kit (sg13g2_slgcp_1, the cell behind fbc_clock_gate), with these rules:
+
+* Registers that share an enable share a gate, four to eight to a gate.
+  Eight is the fanout limit, so one buffer behind the gate drives them all.
+* The port registers are not gated. They are held within 0.3 ns of the mean
+  arrival, and the frame-memory write stage alone is 147 registers along
+  about 1,435 um of the north edge with one enable. One gate for them needs
+  two buffer levels and about 700 um of wire below it, 0.3 to 0.6 ns, which
+  breaks that bound. Synthesis finds them as the layout's clock check does,
+  from the budgeted ports, and leaves them about 3 mW of the saving.
+* Registers whose enable depends on an excepted input keep their
+  multiplexer. The synthesis view of the constraints times the codec reset
+  input as an input of codec_clk for that reason (sign-off keeps the
+  functional bound), since otherwise no register of the codec domain could
+  be gated.
+* The engine gates and the merge's and split's gates stay as written. Gates
+  that synthesis infers inside an engine hang below the engine's gate.
+
+The least number of registers to a gate follows from the gate's cost
+against what it saves. From the instance power table of the first gated
+layout (run 9), a register clocked every cycle draws about 4.5 to 5 uW, one
+behind a closed gate about 0.4 uW, and a gate with its buffer about 5 uW.
+The inferred gates are open about 31% of the cycles on the workload, so a
+register saves about 2.9 uW, and two registers pay for a gate. A gate and
+its buffer (30.8 + 14.5 um2) take the area of about 2.5 multiplexers
+(18.1 um2), so three registers pay for it in area. We take four, which also
+keeps the count of gates, with their shortened enable paths and their own
+tree sinks, to about one for every seven gated registers. Sets of two or
+three registers (243 bits) stay on multiplexers, about 1 mW.
+
+A register that is gated can still draw power from its data input, which
+costs about 40 fJ a toggle in this library against about 17 fJ for a clock
+edge. The split's fifteen 128-bit read slots saw the returned word on
+their data inputs every cycle, valid or not, and drew 5.3 mW while their
+gates were closed 99.5% of the time. The word is now masked with its valid
+flag before it reaches the slots, the only RTL change of release 1.1.
+
+Enable timing
+~~~~~~~~~~~~~
+
+A gate's clock arrives ahead of its registers' clock by the gate and its
+buffer, the lead L, and its latch must hold the enable before the clock
+rises. An enable therefore has
+
+    7.44 - 0.22 - L - t_gate = 7.22 - L - t_gate
+
+against 7.22 - t_setup for a register's data. At the slow corner L is 0.31
+to 0.45 ns for the inferred gates (median 0.345 ns, tree stage of run 9),
+t_gate 0.1 to 0.2 ns at small slews and t_setup about 0.34 ns, so an
+enable has about 0.1 to 0.3 ns less than data. For an engine gate L is about 2 ns, because its
+registers sit behind two taps and the tree, but its enable comes from one
+register of fbc_ctrl. The tree stage reports the lead of every gate and the
+latest enables before routing: at run 9 the worst enable had 0.60 ns of
+slack and none had less than 0.5 ns.
 
 Power grid
 ----------
