@@ -276,6 +276,17 @@ check-handoff:
 xcheck-netlist: $(RESULTS)/6_final.v
 	bash tests/xcheck/run_netlist.sh $(RESULTS)/6_final.v
 
+# Setup and hold at the clock gates' enables in both modes at each corner,
+# from the sign-off's parasitics of the last sign-off run.
+.PHONY: report-gates
+report-gates:
+	mkdir -p $(REPORTS)
+	for corner in $(HANDOFF_CORNERS); do \
+	    CORNER=$$corner GATE_SPEF_DIR=build/signoff/$(TOP)-$(REVISION)/parasitics \
+	        $(call check_stage,signoff/report_gate_enables.tcl,gate_enables_$$corner) || exit 1; \
+	    grep -h -E '^(gate enables|MISS)' $(REPORTS)/gate_enables_$$corner.log; \
+	done
+
 # A random stream is shifted through every scan chain of the routed netlist
 # and must come out delayed by exactly the stitched length of the chain.
 scan-shift: $(RESULTS)/6_final.v

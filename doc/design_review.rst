@@ -306,11 +306,14 @@ and CR-2 from the review of that plan.
        about 21 fF, and four buf_8 inputs alone are 32 fF, so a clock slew
        limit at the slow corner would fail there.
      - medium
-     - No change. The sign-off's clock slew limit of 150 ps applies at the
-       typical corner, where the engine gates' outputs stay within it, and
-       the constraints set no slew limit on clock paths, so the slow corner
-       is held only to the library's limit.
-     - The sign-off's clock slew check at the typical corner and its
+     - No change. The engine gates' outputs reach 154 to 227 ps at the slow
+       corner in the base of run 9h (flow extraction), within the library's
+       limit of 595 ps. The 150 ps limit of the sign-off applies at the
+       register clock pins at the typical corner, and the constraints set
+       no slew limit on clock paths. A buffer beside each engine gate would
+       sharpen these edges at the cost of another tree level, and is left
+       open.
+     - The sign-off's clock slew check at the register pins and its
        electrical check at every corner (runs 10 and 11)
    * - CR-2
      - The plan did not show that 85 mW closes: its own items leave about

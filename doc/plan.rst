@@ -582,7 +582,8 @@ hclk       hclk        20 ns    40 ns    fbc_ahb_regs
 * The gates' latches are transparent while the clock is low, so an enable
   needs no reset of its own. Every enable is computed from registers that a
   reset clears or from ports, so it is known from the first edge after
-  either reset (Verification: the netlist reset check).
+  either reset. The four-state reset check of the routed netlist requires
+  this of every gate.
 
 Floorplan
 ---------
@@ -739,7 +740,7 @@ its buffer (30.8 + 14.5 um2) take the area of about 2.5 multiplexers
 (18.1 um2), so three registers pay for it in area. We take four, which also
 keeps the count of gates, with their shortened enable paths and their own
 tree sinks, to about one for every seven gated registers. Sets of two or
-three registers (243 bits) stay on multiplexers, about 1 mW.
+three registers (275 bits) stay on multiplexers, about 1 mW.
 
 A register that is gated can still draw power from its data input, which
 costs about 40 fJ a toggle in this library against about 17 fJ for a clock

@@ -33,7 +33,8 @@ Steps
   to 2.45 ns, put a hold delay cell at the return register's data input,
   behind that input's select, and setup fell to -0.15 ns at the ECO.
 * 9e. The return word is loaded as before and masked with ``return_valid``
-  on its way to the slots. Recovery then failed at the distributor
+  on its way to the slots, and synthesis now makes 1,088 gates over 7,399
+  registers. Recovery then failed at the distributor
   (-0.078 ns): the codec reset reached it through 60 repair buffers in a
   row, where the flow's extraction read +0.19 ns.
 * 9f. The merge's storage gates and the split's slot gates left the taps of
