@@ -78,7 +78,9 @@ at 114.4 mW on the workload (base revision, run 6), and 0.139% (1.67 mV) at
 114.9 mW in the final revision (run 7).
 
 The engine clock gates open at each line start and close in blanking, so
-the block's supply current steps at the 300 kHz line rate.
+the block's supply current steps at the 300 kHz line rate. From release 1.1
+about 1,100 further clock gates follow the enables of the registers behind
+them, so the current also varies from cycle to cycle with the data.
 
 Clocks
 ------
@@ -104,8 +106,10 @@ hclk       hclk        50 MHz (20 ns)    25 MHz      register bank
   reason.
 * The block is timed with a setup uncertainty of 0.22 ns on ``codec_clk``
   and 0.6 ns on ``hclk``, and a hold uncertainty of 0.05 ns on both.
-* There are no generated clocks. The engine clock gates sit inside the
-  block.
+* There are no generated clocks. Every clock gate sits inside the block:
+  the six engine gates, the 123 gates of the merge's storage and the
+  split's slots, and from release 1.1 the 1,088 gates that synthesis infers
+  from register enables. The port registers are not gated.
 
 Resets
 ------
@@ -168,7 +172,10 @@ chain    clock      input         output
   high. Capture runs with ``scan_en`` low and ``test_mode`` high.
 * Both resets are held high while shifting, since ``test_mode`` takes them
   past the synchronizers.
-* The engine clock gates pass the clock while ``scan_en`` is high.
+* Every clock gate passes the clock while ``scan_en`` is high, so every
+  chain shifts on every edge. In capture each gate follows its enable, and
+  a register behind a closed gate keeps its value; the test program must
+  model the gates for capture.
 * The SRAMs are not in the chains. The registers at their read data pins
   are.
 * Every port has a budget of 10 ns in shift.
