@@ -14,16 +14,16 @@ luquillo_fbc-base,synth_cells,54308
 luquillo_fbc-base,timed_endpoints,83571
 luquillo_fbc-base,wire_length_um,4.69051e+06
 luquillo_fbc-final,bench_line_cycles,365
-luquillo_fbc-final,cell_area_um2,1.72537e+06
+luquillo_fbc-final,cell_area_um2,1.68974e+06
 luquillo_fbc-final,core_area_um2,4.12373e+06
 luquillo_fbc-final,die_area_um2,4.21826e+06
 luquillo_fbc-final,excepted_endpoints,11764
 luquillo_fbc-final,exceptions,20
-luquillo_fbc-final,hold_slack_ns,0.094556
+luquillo_fbc-final,hold_slack_ns,0.062797
 luquillo_fbc-final,max_delays_ns,53.88
 luquillo_fbc-final,period_ns,7.44
-luquillo_fbc-final,power_mw,114.874
-luquillo_fbc-final,setup_slack_ns,0.275308
-luquillo_fbc-final,synth_cells,69640
-luquillo_fbc-final,timed_endpoints,81407
-luquillo_fbc-final,wire_length_um,4.78317e+06
+luquillo_fbc-final,power_mw,84.0148
+luquillo_fbc-final,setup_slack_ns,0.408699
+luquillo_fbc-final,synth_cells,57052
+luquillo_fbc-final,timed_endpoints,83571
+luquillo_fbc-final,wire_length_um,4.68544e+06
