@@ -263,8 +263,9 @@ and CR-2 from the review of that plan.
        take a tap each, and both are padded to the common target. The tree
        stage reports every branch and every gate's lead, and the enables'
        slack before routing.
-     - Tree stage branch table (run 9g: all branches 2.42 to 2.55 ns);
-       sign-off slack at every corner in both modes (runs 10 and 11)
+     - Tree stage branch table (24 branches within 2.40 to 2.53 ns in the
+       base of run 10, 2.46 to 2.57 ns in the final of run 11); sign-off
+       slack at every corner in both modes (runs 10 and 11)
    * - CG-2
      - The frame-memory write stage's 147 held port registers along about
        1,435 um of the north edge share one enable. One gate for them needs

@@ -691,7 +691,7 @@ buffer beside its engine's gate, so that the SRAMs are clocked about 0.5 ns
 ahead of the engine's registers.
 
 The registers behind an inner gate of an engine would otherwise lag the
-engine's own registers by the gate and its buffer (0.31 to 0.45 ns at the
+engine's own registers by the gate and its buffer (0.30 to 0.45 ns at the
 slow corner, about 0.12 ns at the fast corner). A path from an ungated
 register into a gated one that has lost its hold multiplexer would then
 miss hold at the fast corner, and gated-to-ungated paths would lose that
@@ -758,14 +758,17 @@ rises. An enable therefore has
 
     7.44 - 0.22 - L - t_gate = 7.22 - L - t_gate
 
-against 7.22 - t_setup for a register's data. At the slow corner L is 0.31
-to 0.45 ns for the inferred gates (median 0.345 ns, tree stage of run 9),
+against 7.22 - t_setup for a register's data. At the slow corner L is 0.30
+to 0.45 ns for the inferred gates (median 0.348 ns, tree stage of run 10),
 t_gate 0.1 to 0.2 ns at small slews and t_setup about 0.34 ns, so an
 enable has about 0.1 to 0.3 ns less than data. For an engine gate L is about 2 ns, because its
 registers sit behind two taps and the tree, but its enable comes from one
 register of fbc_ctrl. The tree stage reports the lead of every gate and the
-latest enables before routing: at run 9 the worst enable had 0.60 ns of
-slack and none had less than 0.5 ns.
+latest enables before routing: in run 10 the worst enable has 0.71 ns of
+slack (0.93 ns in the final revision, run 11) and none has less than
+0.5 ns. After routing, with the sign-off's parasitics, the worst enable
+setup is +0.959 ns and the worst enable hold +0.191 ns (``make
+report-gates``).
 
 Power grid
 ----------

@@ -11,3 +11,13 @@ run,netlist_cells,stage_reached,wns_ns,tns_ns,hold_ns,overflow_tracks,router_mar
 7a,69652,gds,0.275,0.000,0.095,0,0,1725366,sign-off whole run,SIGNOFF FAIL on faults only: planted scan_en fault too weak for the final layout
 6r,67149,gds,0.478,0.000,0.067,0,0,1705638,sign-off release run,SIGNOFF PASS (31 checks with record); drc without the extra rules
 7b,69652,gds,0.275,0.000,0.095,0,0,1725366,sign-off release run,SIGNOFF PASS (32 checks with frozen and record); drc without the extra rules
+9a,54135,gds,0.265,0.000,0.069,0,0,,sign-off power slack clocks,94.1 mW; a buf_8 behind every inferred gate
+9b,54135,gds,-0.011,-0.014,0.077,0,0,,sign-off power slack clocks,94.7 mW; FAIL: clock slew 277 ps behind bare gates; fm_wr_ready setup
+9c,54135,gds,,,,0,0,,sign-off power clocks,90.4 mW; buf_4 behind each gate and at the leaves
+9d,54385,gds,0.048,0.000,0.092,0,0,,sign-off power slack clocks,83.6 mW; split return word held on valid
+9e,54320,gds,-0.078,-1.150,0.082,0,0,,sign-off power slack clocks,84.7 mW; return word masked; FAIL: recovery through the reset chain
+9f,54320,gds,0.421,0.000,0.088,0,0,,sign-off power slack clocks,84.5 mW; storage and inferred gates on taps of their own
+9g,54320,gds,0.415,0.000,0.053,0,0,,sign-off power slack clocks electrical,82.9 mW; reset tree built at stitching; buf_2 leaves
+9h,54308,gds,0.190,0.000,0.066,0,0,1662814,sign-off power slack clocks electrical,83.1 mW; storage trees with buf_4 leaves; insertion 2.80 ns in the flow
+10,54308,gds,0.190,0.000,0.066,0,0,1662814,sign-off whole run,SIGNOFF FAIL on faults only: floorplan check failed its clean copy; drc extra and lvs clean; 83.1 mW
+11,57052,gds,0.409,0.000,0.063,0,0,1689742,sign-off whole run,SIGNOFF FAIL on faults only: floorplan check failed its clean copy; drc extra and lvs clean; 84.0 mW
