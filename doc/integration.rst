@@ -73,9 +73,9 @@ y = 100 + 100k um). The sign-off's sources are written from this grid, the
 outline and our straps by signoff/power_sources.py. A coarser grid puts
 the sources further apart and raises the block's drop, so the chip's pitch
 must be 100 um or finer, or the block's analysis must be repeated with the
-chip's pitch. On this grid the block's own drop is 0.139% (1.66 mV)
-at 114.4 mW on the workload (base revision, run 6), and 0.139% (1.67 mV) at
-114.9 mW in the final revision (run 7).
+chip's pitch. On this grid the block's own drop in release 1.1 is 0.124%
+(1.49 mV) at 83.1 mW on the workload (base revision, run 10), and 0.129%
+(1.55 mV) at 84.0 mW in the final revision (run 11).
 
 The engine clock gates open at each line start and close in blanking, so
 the block's supply current steps at the 300 kHz line rate. From release 1.1
@@ -189,13 +189,16 @@ chain    clock      input         output
   less the 10 ns port budget:
 
   ==========  ==============================  ==============================
-  port        base, run 6                     final, run 7
+  port        base, run 10                    final, run 11
   ==========  ==============================  ==============================
-  scan_en     7.97 ns to 17,247 pins,         9.35 ns to 17,247 pins,
-              slack +21.13 ns                 slack +19.58 ns
-  test_mode   6.32 ns to 5,429 pins,          5.62 ns to 5,429 pins,
-              slack +22.92 ns                 slack +23.66 ns
+  scan_en     11.78 ns to 18,335 pins,        7.39 ns to 18,335 pins,
+              slack +16.72 ns                 slack +19.80 ns
+  test_mode   3.74 ns to 5,430 pins,          3.54 ns to 5,429 pins,
+              slack +23.44 ns                 slack +23.84 ns
   ==========  ==============================  ==============================
+
+  The scan_en pins are the 17,118 flops' scan enables and the 1,217 clock
+  gates' test enables.
 
 Hand-off set
 ------------
@@ -250,34 +253,37 @@ the outline, every pin shape, the supply straps, the ports and the
 constraints' budgets are the same, which ``make check-handoff`` checks on
 the final revision's set against the base's. They differ in the coded data
 and, inside the block, in the clock tree and the paths behind the ports,
-so the chip takes each revision's own timing model. The clock insertion
-differs by up to 0.17 ns (table below).
+so the chip takes each revision's own timing model. Both revisions pad
+their clock branches to one set arrival, so that the frame-memory
+controller's clock match holds for either.
 
 Clock arrival
 ~~~~~~~~~~~~~
 
 The port budgets count from the mean clock arrival at our registers, and
-the frame-memory controller must match the ``codec_clk`` figure of each
-corner. The mean is taken as the sign-off takes it, with the driving cell
-of the constraints at the clock pin. The range is the earliest and the
-latest arrival at the register and SRAM clock pins from an ideal edge at
-the clock pin, as the timing model sees it. The figures are from the
-hand-off sets of run 6 (base) and run 7 (final).
+the frame-memory controller must match the ``codec_clk`` figure. The
+release 1.1 hand-off sets give these means at the register clock pins (the
+SRAM clock pins left out), from the hand-off check of the final revision
+(``make check-handoff-clock``), one set and corner a session. The final's
+mean is held within 50 ps of the base's at the slow corner; the other
+corners are reported.
 
-=========  =================  ===============  =================  ===============  =================
-revision   corner             codec_clk mean   codec_clk range    hclk mean        hclk range
-=========  =================  ===============  =================  ===============  =================
-base       slow_1p08V_125C    1.989 ns         1.385 to 2.227 ns  0.599 ns         0.440 to 0.451 ns
-base       typ_1p20V_25C      1.291 ns         0.915 to 1.453 ns  0.386 ns         0.289 to 0.298 ns
-base       fast_1p32V_m40C    0.889 ns         0.644 to 1.007 ns  0.259 ns         0.203 to 0.211 ns
-final      slow_1p08V_125C    1.821 ns         1.223 to 2.126 ns  0.594 ns         0.447 to 0.456 ns
-final      typ_1p20V_25C      1.189 ns         0.812 to 1.344 ns  0.384 ns         0.293 to 0.301 ns
-final      fast_1p32V_m40C    0.822 ns         0.569 to 0.925 ns  0.259 ns         0.205 to 0.213 ns
-=========  =================  ===============  =================  ===============  =================
+=================  ===============  ===============  ============
+corner             base, run 10     final, run 11    difference
+=================  ===============  ===============  ============
+slow_1p08V_125C    2.464 ns         2.444 ns         -0.020 ns
+typ_1p20V_25C      1.612 ns         1.585 ns         -0.027 ns
+fast_1p32V_m40C    1.122 ns         1.091 ns         -0.031 ns
+=================  ===============  ===============  ============
 
-The hand-off SDC writes each budget as the budget plus the mean (inputs) or
-less the mean (outputs) of its corner, for example 4.84 + 1.989 = 6.829 ns
-on ``fm_rd_data`` at the slow corner of the base revision.
+The hand-off SDC states in its head the mean that its port delays were
+moved to, with the driving cell of the constraints at the clock pin (base
+2.346, 1.534 and 1.068 ns; final 2.327, 1.509 and 1.038 ns at the slow,
+typical and fast corners). It writes each budget as the budget plus that
+mean (inputs) or less it (outputs), for example 4.84 + 2.346 = 7.186 ns on
+``fm_rd_data`` at the slow corner of the base revision. The sign-off's own
+figure at the slow corner, with its maximum RC, is 2.484 ns for the base
+and 2.448 ns for the final revision.
 
 Using the timing model
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -299,7 +305,7 @@ Using the timing model
 Checks of the set
 ~~~~~~~~~~~~~~~~~
 
-``make check-handoff`` runs three checks, each of which prints a MISS line
+``make check-handoff`` runs these checks, each of which prints a MISS line
 for every difference and fails on any:
 
 * The abstract's size, origin and every pin shape (port, layer, rectangle)
@@ -314,6 +320,11 @@ for every difference and fails on any:
   the exceptions that the model cannot carry. The model is read at a slew
   of 0 and at the constraints' load of 10 fF.
 
-On runs 6 and 7 all three checks pass at every corner for both revisions,
-and the final revision's outline, pins and pin table equal the base's. The
-largest difference of a model arc from flat timing is 2.4 ps.
+A fourth check, for the final revision only, compares the two revisions'
+mean ``codec_clk`` arrival at each corner (table above) and fails where
+they differ by over 50 ps at the slow corner or a port register of either
+lies over 0.3 ns off its own revision's mean.
+
+In runs 10 and 11 every check of the set passes at every corner for both
+revisions, and the final revision's outline, pins and pin table equal the
+base's.
