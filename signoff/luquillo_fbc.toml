@@ -183,9 +183,11 @@ command = "make check-layout BUILD=$build -o $build/6_final.def -o $build/6_fina
 says = "MISS scan_en tree misses the shift cycle"
 needs = ["$build/6_final.spef"]
 
+# Keeping a fifth of the region's rectangles: with a half the gated netlist
+# of release 1.1 filled encoder 1's region to 69%, under the 75% bound.
 [[fault]]
 name = "region_overfull"
-build = "python3 tests/faults/shrink_region.py $build/3_3_place.def enc1 0.5"
+build = "python3 tests/faults/shrink_region.py $build/3_3_place.def enc1 0.2"
 command = "make check-floorplan BUILD=$build -o $build/3_3_place.odb"
 says = "MISS region enc1 density"
 needs = ["$build/3_3_place.def"]
