@@ -21,3 +21,5 @@ run,netlist_cells,stage_reached,wns_ns,tns_ns,hold_ns,overflow_tracks,router_mar
 9h,54308,gds,0.190,0.000,0.066,0,0,1662814,sign-off power slack clocks electrical,83.1 mW; storage trees with buf_4 leaves; insertion 2.80 ns in the flow
 10,54308,gds,0.190,0.000,0.066,0,0,1662814,sign-off whole run,SIGNOFF FAIL on faults only: floorplan check failed its clean copy; drc extra and lvs clean; 83.1 mW
 11,57052,gds,0.409,0.000,0.063,0,0,1689742,sign-off whole run,SIGNOFF FAIL on faults only: floorplan check failed its clean copy; drc extra and lvs clean; 84.0 mW
+10r,54308,gds,0.190,0.000,0.066,0,0,1662814,sign-off release run,SIGNOFF FAIL on faults only: region fault too weak for the gated netlist; record within 2%
+11r,57052,gds,0.409,0.000,0.063,0,0,1689742,sign-off release run,SIGNOFF FAIL on faults only: region fault too weak for the gated netlist; record within 2%
