@@ -338,11 +338,19 @@ ci:
 	$(MAKE) ci-revision REVISION=base
 	$(MAKE) ci-revision REVISION=final
 
+# The sign-off's checks of the RTL and benches read no file of the flow, so
+# they run beside the flow through placement; their report follows the
+# flow's output, and either one failing fails the step.
 ci-revision:
 	$(MAKE) test
-	signoff run $(SIGNOFF) $(SIGNOFF_VARS) --only lock,design,bench,coverage,mutants -j 8
-	$(MAKE) place
-	$(MAKE) check-floorplan
-	bash tests/xcheck/run_netlist.sh $(RESULTS)/3_3_place.v
-	$(MAKE) early
-	$(MAKE) equivalence
+	@mkdir -p build; \
+	echo "signoff run $(SIGNOFF) $(SIGNOFF_VARS) --only lock,design,bench,coverage,mutants -j 8 (beside the flow)"; \
+	signoff run $(SIGNOFF) $(SIGNOFF_VARS) --only lock,design,bench,coverage,mutants -j 8 \
+	    > build/ci_signoff_$(REVISION).log 2>&1 & checks=$$!; \
+	status=0; \
+	{ $(MAKE) place && $(MAKE) check-floorplan \
+	    && bash tests/xcheck/run_netlist.sh $(RESULTS)/3_3_place.v \
+	    && $(MAKE) early && $(MAKE) equivalence; } || status=1; \
+	wait $$checks || { echo "MISS the sign-off's checks of the RTL and benches failed"; status=1; }; \
+	cat build/ci_signoff_$(REVISION).log; \
+	exit $$status
