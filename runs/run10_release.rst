@@ -62,12 +62,38 @@ Every check passed under the release bars, with nothing open and every
 figure within 2% of the record, but the faults: the planted fault of the
 region check kept half of encoder 1's rectangles, which left the region at
 69.3% with the gated netlist, under the 75% bound. The fault was made
-stronger after the runs (commit c3f7b4a: a fifth of the rectangles, 93.2%
-in the base and 97.1% in the final revision, both caught by the floorplan
-check when planted by hand), but the release runs were not repeated: with
-the scan fault's two simulation builds of 35 minutes each, a release run
-takes about 95 minutes, which the session had no room for. Release 1.1 is
-therefore not signed off. The release runs, like every run of this size,
+stronger (commit c3f7b4a: a fifth of the rectangles, 93.2% in the base and
+97.1% in the final revision, both caught by the floorplan check when
+planted by hand).
+
+Release runs 10r2 and 11r2
+--------------------------
+
+The same clones, updated to commit aaba021, which differs from 336157d only
+in the region fault, records and documents, ran ``signoff run --release``
+again on the same layouts, side by side with eight threads each:
+
+.. code-block:: text
+
+   base (run 10r2)
+   PASS  faults       14 of 14 items passed, 2455 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: ... power_mw=83.137 period_ns=7.44 setup_slack_ns=0.19031 hold_slack_ns=0.066477 ...
+   SIGNOFF PASS luquillo_fbc-base: 31 passed; not applicable: frozen, rebuilt, levels
+
+.. code-block:: text
+
+   final (run 11r2)
+   PASS  faults       15 of 15 items passed, 5622 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: ... power_mw=84.015 period_ns=7.44 setup_slack_ns=0.4087 hold_slack_ns=0.062797 ...
+   SIGNOFF PASS luquillo_fbc-final: 32 passed; not applicable: rebuilt, levels
+
+Both revisions passed every check under the release bars, the faults
+included, and are signed off as release 1.1 at commit aaba021. The base
+took 62 minutes and the final revision 116, most of it in the faults,
+whose scan shift builds its netlist simulation for the clean copy and
+again for the spoiled one. The release runs, like every run of this size,
 left out the kit's extra DRC rules, which runs 10 and 11 ran clean on the
 same GDS files.
 

@@ -23,3 +23,5 @@ run,netlist_cells,stage_reached,wns_ns,tns_ns,hold_ns,overflow_tracks,router_mar
 11,57052,gds,0.409,0.000,0.063,0,0,1689742,sign-off whole run,SIGNOFF FAIL on faults only: floorplan check failed its clean copy; drc extra and lvs clean; 84.0 mW
 10r,54308,gds,0.190,0.000,0.066,0,0,1662814,sign-off release run,SIGNOFF FAIL on faults only: region fault too weak for the gated netlist; record within 2%
 11r,57052,gds,0.409,0.000,0.063,0,0,1689742,sign-off release run,SIGNOFF FAIL on faults only: region fault too weak for the gated netlist; record within 2%
+10r2,54308,gds,0.190,0.000,0.066,0,0,1662814,sign-off release run,SIGNOFF PASS (31 checks) at aaba021: release 1.1 of the base; 83.1 mW
+11r2,57052,gds,0.409,0.000,0.063,0,0,1689742,sign-off release run,SIGNOFF PASS (32 checks) at aaba021: release 1.1 of the final revision; 84.0 mW
