@@ -268,6 +268,32 @@ offset   name          access  reset       fields
 * In a cycle in which a write to IRQ_STATUS clears a bit and an event sets
   it, the bit stays set.
 
+Revision final_eco1
+~~~~~~~~~~~~~~~~~~~
+
+The first late change of the final revision is made in metal only and is
+released as revision final_eco1. The base and the final revision keep the
+map above. In final_eco1 two registers differ:
+
+=======  ============  ======  ==========  ==============================================
+offset   name          access  reset       fields
+=======  ============  ======  ==========  ==============================================
+0x00C    IRQ_STATUS    RW1C    0x0         [0] ENC_FRAME_DONE, [1] DEC_FRAME_DONE,
+                                           [2] SOF_ERROR, [3] DROP_EVENT; a 1 written
+                                           clears the bit
+0x010    IRQ_ENABLE    RW      0x0         [3:0] enables of the IRQ_STATUS bits
+0x028    ID            RO      0x46424332  [31:0] block identifier
+=======  ============  ======  ==========  ==============================================
+
+* DROP_EVENT is set when a new snapshot's DROP_COUNT differs from the
+  previous one. It follows the rules of bits 0 to 2: the first snapshot
+  after a reset only sets the reference, and a clear and a set in one cycle
+  leave the bit set.
+* ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set, now
+  over four bits.
+* Software tells the revisions apart by ID. 0x46424331 is the base or the
+  final revision, 0x46424332 is final_eco1.
+
 Concurrent requests
 -------------------
 

@@ -231,7 +231,8 @@ the final revision, and the bands stay below about 70% (Floorplan).
 Nothing at the block's boundary changes. The final revision has the same
 ports, pins, outline, SRAMs, clocks, resets, scan ports and register map.
 The ID register reads 0x46424331 in both revisions, so software cannot
-tell them apart.
+tell them apart. The final revision's late change, final_eco1, reads
+0x46424332 and adds the DROP_EVENT interrupt (interface, Registers).
 
 The reference model takes the revision as an argument (``base`` or
 ``final``), and model/make_cases.py writes the final revision's cases to
