@@ -17,6 +17,17 @@ define synthesize
 	grep -E 'FLOW-040|^cells|^area' $(1)/synth.log
 endef
 
+# synthesize_delta SOURCE TOP OUT: a late change's added logic, in the cells
+# that SPARE_LOGIC_CELLS names
+STD_CELLS = $(shell sed -n 's/^ *cell *( *"\{0,1\}\([A-Za-z0-9_]*\)"\{0,1\} *).*/\1/p' $(STD_SLOW_LIB))
+define synthesize_delta
+	mkdir -p $(dir $(3))
+	$(SYNTH_TOOL) --top $(2) --lib $(STD_SLOW_LIB) --same-polarity \
+	    $(addprefix --dont-use ,$(filter-out $(SPARE_LOGIC_CELLS),$(STD_CELLS))) -o $(3) $(1) > $(3).log 2>&1 \
+	    || { tail -20 $(3).log; exit 1; }
+	grep -E 'FLOW-040' $(3).log
+endef
+
 # layout_stage SCRIPT LOG: one stage of the layout flow
 define layout_stage
 	mkdir -p $(RESULTS) $(REPORTS)
@@ -48,7 +59,7 @@ define equivalence
 	$(SYNTH_TOOL) ref --top $(TOP) --lib $(STD_SLOW_LIB) --lib $(SRAM_SLOW_LIB) \
 	    --remove-port scan_out -o $(EQUIV_DIR)/in/ref.v $(RTL) > $(EQUIV_DIR)/ref.log 2>&1 \
 	    || { tail -20 $(EQUIV_DIR)/ref.log; exit 1; }
-	python3 tools/drop_ports.py scan_out < $(1) > $(EQUIV_DIR)/in/net.v
+	python3 tools/drop_ports.py --instances spare_ scan_out < $(1) > $(EQUIV_DIR)/in/net.v
 	cp -r $(BUILD)/stages $(EQUIV_DIR)/in/stages
 	sed -e 's|@TOP@|$(TOP)|g' -e 's|@STD@|$(STD_SLOW_LIB)|' -e 's|@SRAM@|$(SRAM_SLOW_LIB)|' \
 	    -e 's|@WALL@|$(EQUIV_WALL_S)|' -e 's|@THREADS@|$(THREADS)|' tools/equivalence.yaml > $(EQUIV_DIR)/job.yaml
