@@ -7,7 +7,11 @@ test or run that covers it (R2-1 to R2-3 come from a second reading of the
 plan, R3-1 to R3-8 from a reading of the signed-off base revision, and FR-1
 to FR-4 from the review of the final revision's specification). CG-1 to
 CG-4 come from a reading of the clock-gating plan of release 1.1, and CR-1
-and CR-2 from the review of that plan.
+and CR-2 from the review of that plan. EC-1 to EC-5 come from a reading of
+the release 1.2 job (spare cells in both revisions, the metal-only change
+final_eco1 and the two clock margins), and SR-1 to SR-7 from the review of
+its plan. Run 12 is the change's stage on the final's layout of release
+1.2, which has not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -325,6 +329,179 @@ and CR-2 from the review of that plan.
        and a fallback (masking the split's return word) was taken when the
        gated registers alone left 90.4 mW.
      - Sign-off power on the workload, runs 9 to 11
+   * - EC-1
+     - The register bank is about 1,100 of the 57,000 cells. Spares at 1 to
+       2% of the area, shared in proportion to logic, give it only 6 to 14
+       ``hclk`` flops and 3 to 7 XOR gates. Written like bits 0 to 2,
+       DROP_EVENT needs 18 flops and a 16-bit compare, and even compared at
+       the snapshot load it needs 16 XNOR gates, their tree, the set, clear,
+       read and ``irq`` terms and the decode of the new ID.
+     - high
+     - The change is written for the least logic (one flop compares at the
+       snapshot load, 48 cells and 3 flops in all). The register bank gets
+       four clusters of its own on ``hclk``, each within about 100 um of
+       its registers, with 24 flops, 16 XOR2, 20 XNOR2 and wide NAND and
+       NOR gates (specification, Spare cells and late changes).
+     - Run 12, mapping step: every cell of the change on a spare of its
+       kind and clock, with the counts by kind in the run record
+   * - EC-2
+     - A codec spare flop joined to ``hclk`` puts an ``hclk`` register in a
+       codec chain. The shift constraints cut hold between the clocks, the
+       sign-off does not judge scan paths and the shift bench drives both
+       clocks from one zero-delay process, so nothing fails, while on a
+       tester that register is clocked about 1.5 ns ahead of its neighbours
+       and the chain loses a bit. A spare flop with a tied clock would also
+       stop the stitch.
+     - high
+     - Every spare flop's clock is fixed in the layout (bank spares on the
+       ``hclk`` tree and in chain 7, codec spares behind a spare gate on
+       ``codec_clk`` and in chains 0 to 6). The change's stage takes a
+       spare flop only where its traced clock is that of the register it
+       stands for.
+     - Scan shift simulation of final_eco1 with ``hclk`` a quarter period
+       off ``codec_clk``, and a trace of every chain of its netlist to one
+       clock (run 12)
+   * - EC-3
+     - A scan flop on the running ``codec_clk`` draws about 4.5 uW with its
+       share of the leaf buffer. With half of 1 to 2% of the area in flops,
+       123 to 245 spare flops would take 0.55 to 1.1 mW, against the
+       0.985 mW that the final revision had under 85 mW.
+     - medium
+     - Codec spare flops stand behind a spare clock gate whose GATE is tied
+       low and whose test enable is ``scan_en``, so they shift in test and
+       are not clocked in function. The bank spares stay on the ``hclk``
+       tree. The plan estimates all spares at 0.27 to 0.48 mW.
+     - Sign-off power of both revisions of release 1.2, with the share of
+       the ``spare_`` instances listed
+   * - EC-4
+     - Our equivalence run refuses registers that nothing reads. A spare
+       flop with its data tied and its output open fails it on the placed
+       netlist in CI on the first landing with spares, although the
+       sign-off's equivalence needs no entry for it.
+     - medium
+     - The netlist copy that our run reads leaves out the ``spare_``
+       instances by name, as it leaves out the scan outputs, so any other
+       unread register still fails it.
+     - CI on the first landing with spares, and a planted unread register
+       that still fails
+   * - EC-5
+     - The faults of the floorplan and region checks read the placed
+       database, and the scan shift check reads the stitch log for the
+       chain lengths. A build of the change alone makes neither, and a
+       check that cannot run fails. Sharing the final's build folder
+       instead lets the change overwrite the routed DEF that starts the
+       frozen check, so the change is compared with itself.
+     - medium
+     - final_eco1 builds in a folder of its own, into which make first
+       copies the final's placed database, stitch log and routed DEF, the
+       last as the frozen check's start.
+     - ``make signoff REVISION=final_eco1`` from a fresh clone with every
+       fault passing, and a planted cell move that the frozen check fails
+   * - SR-1
+     - In function mode a codec spare flop has no clock, because its gate's
+       GATE is tied low and ``scan_en`` is held at 0. Its output still feeds
+       the scan input of the next flop in its chain, and that pin becomes an
+       endpoint that nothing clocked launches. On the base's routed layout
+       with spares, check_setup in function mode lists 102 unconstrained
+       endpoints, the SCD pin behind each codec spare flop (30 of them
+       through a hold buffer), and the
+       sign-off's constrained check requires check_setup to be clean in
+       both revisions.
+     - high
+     - Codec spare flops stay out of the chains, with SCD tied low like
+       their other inputs, and the plan states the flops that scan then
+       leaves out. A change that takes one joins it to a chain of its own
+       clock in metal, which the trace of EC-2 covers. Bank spares stay in
+       chain 7, since ``hclk`` clocks them in both modes.
+     - The sign-off's constrained check in function mode on both layouts
+       of release 1.2, with no unconstrained endpoint
+   * - SR-2
+     - A new register's reset is joined to a net of its model's reset tree
+       with fewer than eight loads. The reset of
+       ``u_ahb_regs.irq_status[0]`` runs through four buffers from the
+       ``hresetn`` port in the base's routed netlist, and the stage's search
+       climbs to the port net itself. That net has one load (the port buffer) and no driving cell,
+       so the stage counts it as room and puts it at distance zero. The
+       RESET_B pins of the new IRQ_STATUS and IRQ_ENABLE bits would then
+       hang on the ``hresetn`` port unbuffered, which the sign-off's
+       electrical check fails (a buffer at each switching port).
+     - high
+     - The search stops at the port buffer's output and chooses only among
+       nets driven by a cell of the tree. The change's report names the
+       driver of each new register's reset.
+     - Run 12, reset drivers in the change's report, and the sign-off's
+       electrical check of final_eco1
+   * - SR-3
+     - The antenna report names the input pin where the charge collects,
+       but the stage joins the spare diode nearest the net's driver. There
+       it adds to the driver's own diffusion and not to the metal under the
+       failing pin, so a long change net into a bank spare keeps its
+       violation. After three rounds the stage writes the database without
+       an error, and the failure shows only in the sign-off.
+     - medium
+     - The diode is taken nearest the pin that the report names, and the
+       stage fails if any antenna violation remains after its last round.
+     - Run 12, antenna report of the change's stage, and the sign-off's
+       antenna check of final_eco1
+   * - SR-4
+     - A codec spare flop clocks only once its gate's GATE leaves the tie.
+       The change's stage takes codec spare flops for codec registers but
+       never moves that pin, so such a register would not be clocked in
+       function. With GATE joined, the flop lags the registers around it by
+       the gate and its leaf buffer (0.30 to 0.45 ns at the slow corner,
+       about 0.12 ns at the fast one), which is the hold hazard of CG-1, and
+       no spare is a delay cell.
+     - medium
+     - The stage joins GATE to the cluster's tie-high net when it takes a
+       codec spare flop, and its report gives fast-corner hold for every
+       path into a taken flop and fails below zero. final_eco1 takes bank
+       flops only, which sit on the ``hclk`` tree at the level of the
+       bank's registers.
+     - Not covered by final_eco1. A trial change of one codec register on
+       a copy of the final's 1.2 layout, with its hold report
+   * - SR-5
+     - A net at eight loads to which a change adds two keeps nine, since
+       the spare buffer takes only the change's two loads and becomes the
+       net's ninth load itself. A net of the change with nine loads, all on
+       spares, hands all nine to the buffer, which then drives nine. The
+       inputs of final_eco1 carry three to six loads in the base's routed
+       netlist, so this change does not meet the case.
+     - low
+     - The buffer takes as many loads as leave the net at eight at most,
+       old loads included, and the stage checks every touched net against
+       eight after the buffers.
+     - Fanout of every touched net in the change's report, and the
+       sign-off's electrical check of final_eco1 (run 12)
+   * - SR-6
+     - The plan's figures differ from the flow's settings. At 30,000 um2 a
+       cluster the south region's 60,263 um2, counted twice, give 4
+       clusters (as the plan's own section on the change says) and the
+       split's 166,722 um2 give 6, not 6 and 7, so there are 55 clusters
+       rather than 58. A bank cluster holds five XNOR2 in
+       the settings and in the change's table (20 in the bank group) but
+       four in the spare set table. The clock tree section still pads to
+       2.45 ns, while the settings now take 2.37 ns (base) and 2.405 ns
+       (final).
+     - low
+     - The spare set table, the power table and the branch target are
+       taken again from the settings.
+     - The placement stage's spare report by region in the release 1.2
+       runs, against the spare set table
+   * - SR-7
+     - The limit of 0.22 ns assumes that slew at the slow corner is 1.53
+       to 1.55 times the typical one, which holds where the cell drives.
+       Where the wire dominates the ratio is lower. A spare gate about
+       1,290 um from its tap read 0.309 ns at the slow corner and 0.237 ns
+       at the typical one (1.30). A register clock pin at 0.21 ns at the
+       slow corner then passes our limit and reads about 0.16 ns at the
+       typical corner, over the sign-off's 150 ps.
+     - low
+     - The plan derives the limit with the lower ratio (0.150 x 1.30, about
+       0.19 ns) for register clock pins, or names the sign-off's typical
+       bound as the one that binds there and keeps 0.22 ns for the other
+       pins of the tree.
+     - The sign-off's clock check at the typical corner and our clock slew
+       check at every corner, on both layouts of release 1.2
 
 The tests named are runs of the top-level testbench (``+test=NAME``, with
 ``+test=long_frame`` outside the sign-off bench) and of the unit benches.

@@ -681,8 +681,18 @@ at the leaves. An inferred gate drives one buf_4 beside it, which drives its
 four to eight registers, because the gate's own output would leave them
 about 280 ps of slew at the typical corner against the 150 ps limit.
 
-Every branch is padded to a mean arrival of 2.45 ns at the slow corner, as
-the tree stage estimates it. The set value, rather than the latest branch,
+Every branch is padded to a set mean arrival at the slow corner, as the
+tree stage estimates it: 2.37 ns in the base and 2.405 ns in the final
+revision, whose routed tree comes out earlier from the same target. In
+release 1.1 the target was 2.45 ns, and the sign-off's parasitics put the
+latest register of the base 0.545 ns after it, at 2.995 ns, against the
+3.0 ns limit. The flow's extraction read 2.80 ns, because the platform's
+RC settings give each via 2 ohm where the kit and the sign-off take 20 ohm
+(about 0.10 ns), and because the sign-off's maximum RC adds 12% to every
+capacitance at the slow corner (about 0.12 ns). The flow now takes the
+kit's via resistance, and the target is set from the sign-off's figure so
+that the latest register stays about 0.1 ns under 3.0 ns (run 12). The set
+value, rather than the latest branch,
 is the target because the chip's frame-memory controller matches the
 block's clock, and both revisions must give it the same mean (within 50 ps
 at the slow corner, checked across the two hand-off sets). A branch that is
@@ -698,6 +708,44 @@ register into a gated one that has lost its hold multiplexer would then
 miss hold at the fast corner, and gated-to-ungated paths would lose that
 lag from setup. With a tap for each kind the two branches are padded to the
 same mean, and the tree stage reports both per engine.
+
+Every pin of both trees is held to 0.22 ns of slew in both modes
+(``set_max_transition 0.22 -clock_path`` on both clocks). The sign-off
+bounds the register clock pins at 150 ps at the typical corner. In the
+slow Liberty every clock buffer and the clock gate give 1.53 to 1.55 times
+their typical output slew at the same load, and a buffer's output slew
+hardly depends on its input slew (a buf_2 leaf gives 130 to 133 ps for
+inputs of 50 to 231 ps). So 150 ps at the typical corner is about 230 ps at
+the slow one, and we take 0.22 ns for every pin, gates, taps and trunk
+wires included. A limit in the constraints holds at every corner, so it
+binds at the slow corner, and the tree is built to meet it there with the
+sign-off's parasitics.
+
+=============================  ===========  ==================  ========
+driver                         load         slow                typical
+=============================  ===========  ==================  ========
+buf_2, eight registers         36.5 fF      130 / 131 / 133 ps  89 ps
+buf_4, eight registers         36.5 fF      83 / 86 / 89 ps     59 ps
+buf_8, eight registers         36.5 fF      50 / 54 / 58 ps     38 ps
+sg13g2_slgcp_1                 10 fF        84 ps               55 ps
+sg13g2_slgcp_1                 21 fF        149 ps              96 ps
+sg13g2_slgcp_1                 32 fF        216 ps              140 ps
+=============================  ===========  ==================  ========
+
+The buffer loads are eight sdfrbpq_1 clock pins and 100 um of clock wire
+(36.5 fF at the slow corner). The buffers' slow slews are read at 50, 150
+and 231 ps in, the typical slews at 150 ps in and the gate's at 100 ps in.
+
+The clock gate is the weak driver of the tree. An engine gate drove two
+taps and two SRAM buffers, over 32 fF of buf_8 inputs, and its output
+reached 154 to 227 ps at the slow corner in release 1.1. Each engine gate
+now drives one buf_8 beside it, which drives the taps and the SRAM
+buffers. Release 1.1 also had up to 370 ps at the far end of each spine,
+about 1,150 um of Metal4 and Metal5 from one buf_16 to the engine gates and
+the north taps, so each spine is now a chain of three buf_16, one at the
+foot of each level, each driving its level and the next. ``make signoff``
+reads the slew at every pin of both trees at each corner and mode with the
+sign-off's parasitics and fails where one is over the limit.
 
 Power
 -----
@@ -826,6 +874,217 @@ Full scan with muxed-D flops in eight chains: ``scan_in[7:0]`` to
 so no chain mixes clocks. Flops are swapped after the floorplan and
 stitched by location after the first global placement. The scan ports stand
 in the RTL with the outputs tied low. The SRAMs are not in the chains.
+
+The scan shift check traces each chain of the routed netlist from
+``scan_in`` to ``scan_out`` and each of its flops' clock pins back through
+buffers and gates to a clock port, and fails where a chain holds flops of
+two clocks. It then shifts a random stream through every chain in
+simulation twice, with ``hclk`` 10 ns (a quarter of the shift period) after
+``codec_clk`` and then 10 ns before it, because the cell models have no
+delay and a chain that crosses between the clocks shifts correctly while
+their edges coincide.
+
+Spare cells and late changes
+----------------------------
+
+From release 1.2 both revisions carry spare cells, so that a late change of
+the final revision can be made in metal alone. The first such change is
+final_eco1 (interface, Registers). Spares are kit cells in small clusters
+over every region, with their inputs tied, their outputs open and their
+places fixed.
+
+Spare set
+~~~~~~~~~
+
+Every region gets standard clusters on ``codec_clk``. The register bank,
+where a late change is most likely, gets four clusters of its own on
+``hclk`` with more flops, XOR and wide gates. Spares are named
+``spare_<region>_<n>_<kind>_<k>`` (``spare_south_3_xor2_0``,
+``spare_bank_1_flop_4``), with the floorplan's region names and ``bank``.
+
+=====================================  ========  ========  =====  ======
+cells (sg13g2\_)                       standard  bank      total  um2
+=====================================  ========  ========  =====  ======
+sdfrbpq_1                              2         6         132    8,383
+slgcp_1 and its leaf buf_2             1 + 1               108    2,156
+xor2_1, xnor2_1                        1 each    4 each    140    2,032
+nand4_1, nor4_1                        1 each    2 each    124    1,350
+nand3_1, nor3_1                        1 each    2 each    124    1,125
+nand2_1, nor2_1                        2 each    3 each    240    1,742
+inv_1                                  3         4         178    969
+a21oi_1, o21ai_1, a22oi_1, mux2_1      1 each    1 each    232    2,736
+and2_1, or2_1                                    1 each    8      73
+buf_2, antennanp                       1, 1      1, 2      120    864
+tielo, tiehi                           6 + 1     11 + 1    426    3,092
+a cluster, and all clusters            394 um2   815 um2   1,832  24,521
+=====================================  ========  ========  =====  ======
+
+The leaf buf_2 is the tree's usual buffer between a spare gate and its two
+flops. A tie cell drives at most eight pins (the floorplan's tie limit), so
+46 pins tied low and 2 tied high take seven tie cells in a standard
+cluster, and 84 and 6 take twelve in a bank cluster.
+
+A region gets one standard cluster for every 30,000 um2 of its placed cell
+area, rounded, and at least one, and the south region, which holds the
+control, twice as many. A standard cluster is thus 1.3% of the area that
+it serves. With the placed cell areas of release 1.1 (floorplan check)
+the distributor gets 1, each encoder 4, each decoder 5, the collector 2,
+the merge 11, the split 7 and the south region 6, in both revisions. With
+the four bank clusters that is 58 clusters, 1,832 cells and 24,521 um2, or
+1.45% of the final revision's 1,689,742 um2 of placed cells (1.47% of the
+base's 1,662,814 um2). The south region gains 4.3 points of density, to
+about 52.4%, and the others 0.7 to 1.0 points (the merge goes to about
+71.3%), all under the floorplan check's 75%.
+
+Placement, connection, flops and antennas
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Spares are created after the first global placement and before scan
+  stitching, at cluster centres spread evenly over each region, in the
+  region's group. They are legalized with everything else and then made
+  FIRM, so that the tree, repair and later legalization leave them. The
+  register bank spreads along the south strip (x from about 260 to
+  1,600 um), so it is cut into four strips of equal cell count and each
+  bank cluster stands at the centre of one, within about 100 um of its
+  registers. In the south strip the spares start from its upper rows,
+  because its lower rows hold the port buffers and the fan-out to the
+  south pins: with the spares there, the hresetn port buffer was pushed
+  200 um north and shift mode missed its reset bound by 0.75 ns.
+* Every spare input is tied low, the spare gate's GATE included, and every
+  RESET_B is tied high. Tie cells are shared only within a cluster, and
+  outputs are left open. SCE of spare flops and gates is on ``scan_en``.
+* In a standard cluster two sdfrbpq_1 sit behind a spare slgcp_1 whose CLK
+  is on the ``codec_clk`` tree and whose GATE is tied low, so they are not
+  clocked in function. In a bank cluster six sdfrbpq_1 hang on the
+  ``hclk`` tree directly.
+* A change connects a spare flop's reset to that of its own domain in
+  metal. The bank spares are stitched into chain 7, so a bank spare that
+  a change takes stays tested. The codec spares stay out of the chains
+  with SCD tied low: the timer finds no clock at them in either mode, and
+  in a chain each left the scan input of the flop after it unconstrained
+  (51 endpoints in the first layout with spares). Scan therefore leaves
+  out 102 spare flops and 51 spare gates, 0.6% of the flops, whose faults
+  matter only once a change takes them. Such a change joins the flop to a
+  chain of its own clock in metal, between two neighbours of that chain.
+* Clock pins are on the tree of their own clock, built with it. A change
+  takes a spare flop only where its traced clock is that of the register
+  it stands for, and joins the GATE of a codec spare's gate to the
+  cluster's tie-high net or to an enable.
+* A metal-only change cannot add a diode, so each standard cluster holds
+  one unconnected antennanp and each bank cluster two. A net of a change
+  that fails the antenna check gets the nearest one joined in metal.
+
+We estimate the spares' power from the kit's Liberty data at the typical
+corner, where the sign-off judges power, to be confirmed by the sign-off's
+power of both revisions with the share of the ``spare_`` instances listed.
+
+==========================================  =====  ==========
+item                                        count  uW
+==========================================  =====  ==========
+leakage of every spare cell                 1,832  0.3
+``hclk`` spare flops, 1.26 uW each          24     30
+their leaf buffers, six flops each          4      14
+closed spare gates' CLK pins, 3.5 uW each   54     189
+leaf buffers above those gates              54     32 to 242
+total                                              265 to 475
+==========================================  =====  ==========
+
+A bank spare flop with D constant takes 21.0 fJ a cycle and its 2.94 fF
+pin at 50 MHz. A closed gate takes 14.7 fJ a cycle at CLK and its 4.98 fF
+pin with about 20 um of wire at 134.4 MHz. A gate's leaf buffer is counted
+as an eighth of a buf_2, or a whole one. The spares thus leave 0.51 to
+0.72 mW of the 0.985 mW that the final revision had under 85 mW, before
+about 0.04 mW for the buffers behind the engine gates (Clock tree).
+Clocked directly, the 108 codec spare flops would take about 4.5 uW each
+with their leaf share, 0.49 mW in all.
+
+Checks
+~~~~~~
+
+* The sign-off's equivalence needs no entry, since no output depends on a
+  spare. Our own equivalence run reads a netlist copy without ``spare_``
+  instances, as it leaves out the scan outputs, so any other unread
+  register still fails it.
+* LVS sees spares as ordinary cells. The floorplan and region checks count
+  them in their region's density.
+* The scan shift simulation shifts through the bank spares, and each chain
+  must trace to one clock. In the four-state reset check a spare gate's
+  enable is a tie, so it is known, and spare flop outputs reach nothing.
+
+The late change
+~~~~~~~~~~~~~~~
+
+final_eco1 adds DROP_EVENT (IRQ_STATUS bit 3) with its enable and reads ID
+0x46424332. We write it for the least logic. At the snapshot load the
+arriving DROP_COUNT field (``status_data[66:51]``) is compared with the
+held one (``snapshot[66:51]``), and the difference, qualified with the load
+and ``snapshot_valid``, is registered in one flop. That flop sets the bit
+in the cycle in which bits 0 to 2 are set, so their rules hold for it too.
+Bits 0 to 2 compare with a kept copy of the previous count, which here
+would take 16 more flops.
+
+The change's logic is written once more as a delta on the final netlist
+(eco/final_eco1_delta.sv): its inputs are existing registers by name, the
+``hwdata[3]`` port and the old drivers of ``hrdata[0]``, ``hrdata[1]``,
+``hrdata[3]`` and ``irq``, and its outputs drive those ports and the three
+new registers. Synthesized in the kinds that the bank clusters hold it is
+48 cells. The load and the 16-bit compare take 17 XNOR2 with four NAND4 and
+the tree behind them, the three word addresses (0x003, 0x004 and 0x00A)
+from ``phase_address[9:0]`` share one NOR4 and NOR3 of the upper bits, and
+the set, clear, hold, read and ``irq`` terms take the rest.
+
+=================================  ========  ==========  ========
+kind                               change    bank group  left
+=================================  ========  ==========  ========
+sdfrbpq_1                          3         24          21
+xor2_1, xnor2_1                    0, 17     16, 20      16, 3
+nand4_1, nor4_1                    4, 3      8, 8        4, 5
+nand3_1, nor3_1                    2, 3      8, 8        6, 5
+nand2_1, nor2_1                    6, 1      12, 12      6, 11
+inv_1                              6         16          10
+a21oi_1, a22oi_1, mux2_1           3, 0, 1   4, 4, 4     1, 4, 3
+and2_1, or2_1                      2, 0      4, 4        2, 4
+all logic                          48        136         88
+=================================  ========  ==========  ========
+
+The change takes about a third of the bank group's logic and an eighth of
+its flops. Logic spares carry no clock, so the four standard clusters of the
+south region are a further reserve.
+
+The change's stage runs on the final's routed database of release 1.2 in
+its own build folder (build/luquillo_fbc_final_eco1), into which make
+first copies the final's placed database, stitch log and routed DEF (the
+frozen check's start). It synthesizes the delta from existing registers by
+name, ports and the old drivers of the changed output ports, maps it onto
+the nearest free spares of each kind and clock, moves spare pins from the
+tie nets to the delta's nets (with a spare buffer on a net that would reach
+nine loads), and routes only the touched nets again before the antenna
+check. Its RTL is a patch on a copy of the final source, and final_eco1
+has its own sign-off configuration with the same limits and a frozen table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - hazard
+     - covered by
+   * - Spares shared by area give the register bank (about 1,100 of 57,000
+       cells) too few flops and XOR gates for a change of this size.
+     - The change mapped on the final's layout before release, every cell
+       on a spare of its kind and clock, counts in the run record.
+   * - A codec spare joined to ``hclk`` puts an ``hclk`` register in a codec
+       chain, which the shift timing and a zero-delay bench miss.
+     - Shift simulation with ``hclk`` a quarter period off ``codec_clk``,
+       and a trace of every chain of final_eco1 to one clock.
+   * - Codec spare flops on the running clock take half the power margin.
+     - Sign-off power of both revisions, the spares' share listed.
+   * - Our equivalence run refuses unread registers, spare flops included.
+     - CI on the first landing with spares, and a planted unread register
+       that still fails.
+   * - A change-only build lacks the files that our checks' faults read,
+       and a shared folder lets the change overwrite its frozen start.
+     - ``make signoff REVISION=final_eco1`` from a fresh clone, and a
+       planted cell move that the frozen check fails.
 
 Reference model
 ---------------
