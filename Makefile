@@ -83,7 +83,7 @@ $(STAMPS)/scan_swap.sum: $(RESULTS)/2_1_floorplan.odb flow/scan_swap.tcl flow/se
 	$(stamp)
 $(STAMPS)/pdn.sum: $(RESULTS)/2_2_scan.odb flow/pdn.tcl flow/settings.tcl FORCE
 	$(stamp)
-$(STAMPS)/place.sum: $(RESULTS)/2_3_pdn.odb flow/place.tcl flow/settings.tcl $(FUNC_SDC) FORCE
+$(STAMPS)/place.sum: $(RESULTS)/2_3_pdn.odb flow/place.tcl flow/spares.tcl flow/settings.tcl $(FUNC_SDC) FORCE
 	$(stamp)
 $(STAMPS)/scan_stitch.sum: $(RESULTS)/3_1_place.odb flow/scan_stitch.tcl flow/settings.tcl $(FUNC_SDC) FORCE
 	$(stamp)
@@ -222,6 +222,30 @@ check-layout: $(RESULTS)/6_final.def $(RESULTS)/6_final.spef $(RESULTS)/6_final.
 	    $(REPORTS)/check_clock_tree.log $(REPORTS)/check_outline.log $(REPORTS)/check_test_trees.log $(REPORTS)/check_topmetal2.log | head -40; \
 	exit $$status
 
+# The slew at every pin of both clock trees against the clock path limit of
+# the constraints, each corner and mode in a session of its own, on the
+# sign-off's parasitics of that corner. SPEF names one file that stands for
+# every corner's parasitics.
+CLOCK_SLEW_CORNERS := $(HANDOFF_CORNERS)
+CLOCK_SLEW_MODES := func shift
+SPEF_DIR := build/signoff/$(TOP)-$(REVISION)/parasitics
+SPEF :=
+.PHONY: check-clock-slew
+check-clock-slew:
+	mkdir -p $(REPORTS)
+	status=0; \
+	for corner in $(CLOCK_SLEW_CORNERS); do \
+	    for mode in $(CLOCK_SLEW_MODES); do \
+	        log=check_clock_slew_$${mode}_$$corner; \
+	        CORNER=$$corner MODE=$$mode SPEF_DIR=$(SPEF_DIR) SPEF=$(SPEF) \
+	            $(call check_stage,signoff/check_clock_slew.tcl,$$log) || status=1; \
+	        grep -h '^clock slew' $(REPORTS)/$$log.log \
+	            || { echo "MISS clock slew $$mode $$corner did not run, see $(REPORTS)/$$log.log"; status=1; }; \
+	        grep -h '^MISS' $(REPORTS)/$$log.log | sort -k4 -g -r | head -20; \
+	    done; \
+	done; \
+	exit $$status
+
 # The hand-off set against the routed layout: the abstract's outline and
 # pins against the DEF, the outline and pins against the base revision's,
 # and the timing model of each corner against flat timing of the routed
@@ -306,8 +330,9 @@ power-sources:
 early: $(RESULTS)/3_3_place.def
 	signoff run $(SIGNOFF) $(SIGNOFF_VARS) --early $(RESULTS)/3_3_place.def
 
-equivalence: $(RESULTS)/3_3_place.v
-	$(call equivalence,$(RESULTS)/3_3_place.v)
+EQUIVALENCE_NETLIST := $(RESULTS)/3_3_place.v
+equivalence: $(EQUIVALENCE_NETLIST)
+	$(call equivalence,$(EQUIVALENCE_NETLIST))
 
 test:
 	for script in $(SOURCE)/tests/unit/*/run.sh; do bash $$script || exit 1; done
@@ -316,15 +341,16 @@ test:
 
 # SIGN-OFF
 # Everything from synthesis to the GDS is rebuilt as needed, then the sign-off
-# command and the layout checks run, the clock check on the sign-off's own
-# slow-corner parasitics. Both run to the end, and the target fails if either
-# does. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# command and the layout checks run, the clock checks on the sign-off's own
+# parasitics. Both run to the end, and the target fails if either does.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: $(RESULTS)/6_final.gds $(REPORTS)/layout_routed.png handoff
 	status=0; \
 	signoff run $(SIGNOFF) $(SIGNOFF_VARS) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 || status=1; \
 	tail -40 $(BUILD)/signoff.log; \
 	cp build/signoff/$(TOP)-$(REVISION)/report.json $(BUILD)/signoff_report.json || status=1; \
 	CHECK_SPEF=build/signoff/$(TOP)-$(REVISION)/parasitics/slow_1p08V_125C.spef $(MAKE) check-layout || status=1; \
+	$(MAKE) check-clock-slew || status=1; \
 	$(MAKE) scan-shift || status=1; \
 	$(MAKE) check-handoff || status=1; \
 	bash $(SOURCE)/tests/xcheck/run.sh || status=1; \

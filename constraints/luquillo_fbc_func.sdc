@@ -11,6 +11,12 @@ set_clock_uncertainty -setup 0.22 [get_clocks codec_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks codec_clk]
 set_clock_uncertainty -setup 0.6 [get_clocks hclk]
 set_clock_uncertainty -hold 0.05 [get_clocks hclk]
+
+# CLOCK TRANSITION
+# Every pin of both trees, clock gates included. The register pins' 150 ps
+# at the typical corner is 0.22 ns at the slow one, where the limit binds
+# (specification, Clock tree).
+set_max_transition 0.22 -clock_path [get_clocks {codec_clk hclk}]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

@@ -11,7 +11,7 @@ foreach lib $slow_libs { read_liberty -corner slow $lib }
 foreach lib $fast_libs { read_liberty -corner fast $lib }
 read_db $results/3_3_place.odb
 read_sdc $func_sdc
-source $platform/setRC.tcl
+set_layer_parasitics
 set_thread_count $place_threads
 set_routing_layers -signal $routing_layers -clock $clock_trunk_layers
 set_dont_use $dont_use_cells
@@ -56,10 +56,17 @@ proc sink_pins {net} {
 }
 proc sta_pin {iterm} { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
 proc arrival {iterm} { get_property [sta_pin $iterm] arrival_max_rise }
+# Spare flops behind their closed gates get no clock and are left out.
 proc mean_arrival {iterms} {
     set sum 0.0
-    foreach iterm $iterms { set sum [expr {$sum + [arrival $iterm]}] }
-    expr {$sum / [llength $iterms]}
+    set count 0
+    foreach iterm $iterms {
+        set arrival [arrival $iterm]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    expr {$count ? $sum / $count : 0.0}
 }
 
 # A clock buffer at a given place that takes the given loads off their net.
@@ -143,6 +150,7 @@ foreach inst $macros {
 # of its registers, where the tree below it starts.
 set gates [lmap inst [$block getInsts] { if {[is_gate $inst]} { set inst } else continue }]
 foreach gate $gates {
+    if {[$gate isFixed]} continue
     lassign [centroid [loads [[$gate findITerm GCLK] getNet]]] x y
     $gate setLocation [um $x] [um $y]
 }
@@ -181,16 +189,31 @@ set root_y [expr {[[$block getCoreArea] yMin] / double($dbu) + $row_height}]
 set root [add_clock_buffer clock_root $clock_trunk_buffer $clock_net [loads $clock_net] $root_x $root_y]
 set root_net [[$root findITerm X] getNet]
 proc is_engine_gate {inst} { expr {[is_gate $inst] && [string match $::engine_gate_pattern [plain_name $inst]]} }
-set spines {}
+# Each spine is a chain of three buffers, one at the foot of each level,
+# each driving its level and the next. One buffer for the whole channel
+# left about 350 ps of slew at the far end of its wire.
+# The root drives one trunk buffer for each half of the die, halfway to its
+# channel, which drives that half's spine and south taps. One root net to
+# all four left up to 0.25 ns of slew at its far ends.
+set trunks {}
 foreach name {west east} x $channel_x {
-    set spine_loads {}
-    foreach iterm [loads $root_net] {
-        lassign [center [$iterm getInst]] ix iy
-        if {[level $iy] ne "south" && [side $ix] eq $name} { lappend spine_loads $iterm }
+    set trunk [add_clock_buffer clock_trunk_$name $clock_trunk_buffer $root_net {} [expr {($root_x + $x) / 2.0}] $root_y]
+    dict set trunks $name [[$trunk findITerm X] getNet]
+}
+set spines {}
+set spine_feet [list [expr {([lindex $rows 0] + $macro_height / 2.0) / $dbu}] $decoder_top $encoder_top]
+foreach name {west east} x $channel_x {
+    set input [dict get $trunks $name]
+    foreach band {decoder encoder north} y $spine_feet {
+        set spine_loads {}
+        foreach iterm [loads $root_net] {
+            lassign [center [$iterm getInst]] ix iy
+            if {[level $iy] eq $band && [side $ix] eq $name} { lappend spine_loads $iterm }
+        }
+        set spine [add_clock_buffer clock_spine_${name}_$band $clock_trunk_buffer $input $spine_loads $x $y]
+        dict set spines ${name}_$band $spine
+        set input [[$spine findITerm X] getNet]
     }
-    set spine [add_clock_buffer clock_spine_$name $clock_trunk_buffer $root_net $spine_loads $x \
-        [expr {([lindex $rows 0] + $macro_height / 2.0) / $dbu}]]
-    dict set spines $name $spine
 }
 # The gates of the merge's storage and the split's slots each drive a tree of
 # their own, while an inferred gate drives one buffer, so the two kinds take
@@ -198,34 +221,58 @@ foreach name {west east} x $channel_x {
 # ahead of the tap's mean.
 proc load_kind {inst} {
     if {![is_gate $inst]} { return registers }
+    # A spare gate is a sink among the registers near it, so that a short
+    # leaf reaches it wherever its cluster stands.
+    if {[string match spare_* [plain_name $inst]]} { return registers }
     expr {[string match $::inferred_gate_pattern [plain_name $inst]] ? "gates" : "storage"}
 }
 
+# The south strip spans the whole die, so its taps are split at the middle:
+# one tap for its whole width left up to 0.31 ns of slew at the far loads.
 set taps {}
-proc add_taps {prefix net levels} {
+proc add_taps {prefix net levels {sides {""}}} {
     global taps clock_tap_buffer
     foreach band $levels {
-        foreach kind {registers gates storage} {
-            set tap_loads {}
-            foreach iterm [loads $net] {
-                set inst [$iterm getInst]
-                if {[is_engine_gate $inst] || [string match clock_spine_* [$inst getName]]} continue
-                if {[load_kind $inst] ne $kind} continue
-                if {[level [lindex [center $inst] 1]] eq $band} { lappend tap_loads $iterm }
+        foreach half $sides {
+            foreach kind {registers gates storage} {
+                set tap_loads {}
+                foreach iterm [loads $net] {
+                    set inst [$iterm getInst]
+                    if {[is_engine_gate $inst] || [string match clock_spine_* [$inst getName]]} continue
+                    if {[load_kind $inst] ne $kind} continue
+                    lassign [center $inst] x y
+                    if {$half ne "" && [side $x] ne $half} continue
+                    if {[level $y] eq $band} { lappend tap_loads $iterm }
+                }
+                if {![llength $tap_loads]} continue
+                set place [expr {$half eq "" ? $band : "${band}_$half"}]
+                set name [expr {$kind eq "registers" ? "${prefix}$place" : "${prefix}${place}_$kind"}]
+                dict set taps $name [add_clock_buffer clock_tap_$name $clock_tap_buffer $net $tap_loads {*}[centroid $tap_loads]]
             }
-            if {![llength $tap_loads]} continue
-            set name [expr {$kind eq "registers" ? "${prefix}${band}" : "${prefix}${band}_$kind"}]
-            dict set taps $name [add_clock_buffer clock_tap_$name $clock_tap_buffer $net $tap_loads {*}[centroid $tap_loads]]
         }
     }
 }
-add_taps "" $root_net south
-dict for {name spine} $spines {
-    add_taps ${name}_ [[$spine findITerm X] getNet] {decoder encoder north}
+# Each half of the south strip gets a buffer of its own at the centre of its
+# loads, which drives that half's taps, so that the root net stays short.
+foreach half {west east} {
+    set half_loads {}
+    foreach iterm [loads $root_net] {
+        set inst [$iterm getInst]
+        if {[string match clock_trunk_* [$inst getName]]} continue
+        lassign [center $inst] x y
+        if {[level $y] eq "south" && [side $x] eq $half} { lappend half_loads $iterm }
+    }
+    if {![llength $half_loads]} continue
+    set south [add_clock_buffer clock_south_$half $clock_trunk_buffer [dict get $trunks $half] $half_loads {*}[centroid $half_loads]]
+    add_taps "" [[$south findITerm X] getNet] south $half
 }
-foreach name {west east} {
-    set spine_net [[[dict get $spines $name] findITerm X] getNet]
-    puts [format "spine %-5s drives %s" $name [join [lmap iterm [loads $spine_net] { plain_name [$iterm getInst] }] ", "]]
+dict for {name spine} $spines {
+    lassign [split $name _] side band
+    add_taps ${side}_ [[$spine findITerm X] getNet] [list $band]
+}
+dict for {name spine} $spines {
+    set spine_net [[$spine findITerm X] getNet]
+    puts [format "spine %-13s drives %s" $name [join [lmap iterm [loads $spine_net] { plain_name [$iterm getInst] }] ", "]]
     if {[llength [loads $spine_net]] > $clock_cluster_size} { error "spine $name drives more than $clock_cluster_size loads" }
 }
 puts "root drives [join [lmap iterm [loads $root_net] { plain_name [$iterm getInst] }] {, }]"
@@ -240,6 +287,7 @@ proc engine_name {gate} {
     string map {[ "" ] "" g_engine engine u_ "" _gate ""} [join [lrange [split [plain_name $gate] .] 0 1] _]
 }
 set engine_nets {}
+set engine_drives {}
 foreach gate $gates {
     if {![is_engine_gate $gate]} continue
     set net [[$gate findITerm GCLK] getNet]
@@ -250,6 +298,10 @@ foreach gate $gates {
         set name "[engine_name $gate]_$kind"
         dict set taps $name [add_clock_buffer clock_tap_$name $clock_tap_buffer $net $tap_loads {*}[centroid $tap_loads]]
     }
+    # The gate's own output reached 154 to 227 ps with the taps and SRAM
+    # buffers on it, over the tree's slew limit, so it drives one buffer.
+    set drive [add_clock_buffer clock_engine_[engine_name $gate] $clock_engine_buffer $net [loads $net] {*}[center $gate]]
+    dict set engine_drives $gate [[$drive findITerm X] getNet]
 }
 detailed_placement
 
@@ -269,18 +321,26 @@ proc span {iterms} {
 # one small buffer beside it, since the gate's own output is too weak for
 # the clock slew limit.
 set gate_buffers 0
+set gate_drives 0
 foreach gate $gates {
     set net [[$gate findITerm GCLK] getNet]
     if {[$net getName] in $engine_nets} continue
     set gate_loads [loads $net]
     if {[llength $gate_loads] > $clock_cluster_size} {
-        lappend tree_nets [$net getName]
+        # A gate's own output is too weak for the root of the tree below it
+        # (up to 0.30 ns of slew), and a buf_8 beside it still left 0.21 ns
+        # at the leaves of the widest trees. A small buffer takes the gate's
+        # load and a large one drives the tree.
+        set drive [add_clock_buffer clock_drive_[incr gate_drives] $clock_gate_drive_buffer $net $gate_loads {*}[center $gate]]
+        set drive_net [[$drive findITerm X] getNet]
+        set root [add_clock_buffer clock_drive_${gate_drives}_root $clock_gate_root_buffer $drive_net [loads $drive_net] {*}[center $gate]]
+        lappend tree_nets [[[$root findITerm X] getNet] getName]
         continue
     }
     set master [expr {[span $gate_loads] > $clock_gate_span_max ? $clock_tap_buffer_small : $clock_gate_buffer}]
     add_clock_buffer clock_leaf_[incr gate_buffers] $master $net $gate_loads {*}[center $gate]
 }
-puts "clock gates with a buffer of their own: $gate_buffers"
+puts "clock gates with a buffer of their own: $gate_buffers, gates with a tree below a buffer: $gate_drives"
 lappend tree_nets [[[$block findBTerm hclk] getNet] getName]
 
 # The trees below the storage gates are built first, with buf_4 leaves. They
@@ -288,10 +348,13 @@ lappend tree_nets [[[$block findBTerm hclk] getNet] getName]
 # of the cycles, and with buf_2 leaves their last registers reached 3.02 ns.
 set storage_nets [lmap gate $gates {
     set net [[$gate findITerm GCLK] getNet]
-    if {[$net getName] in $tree_nets && [load_kind $gate] eq "storage"} { $net getName } else continue
+    set drive [[[lindex [loads $net] 0] getInst] findITerm X]
+    if {$drive eq "NULL" || [load_kind $gate] ne "storage"} continue
+    set root [[[lindex [loads [$drive getNet]] 0] getInst] findITerm X]
+    if {$root ne "NULL" && [[$root getNet] getName] in $tree_nets} { [$root getNet] getName } else continue
 }]
 clock_tree_synthesis -clk_nets $storage_nets -sink_clustering_size $clock_cluster_size \
-    -buf_list $clock_buffers -sink_clustering_buffer $clock_tap_buffer_small -no_timing
+    -buf_list $clock_buffers -sink_clustering_buffer $clock_tap_buffer_small -max_slew $clock_slew_aim -no_timing
 clock_tree_synthesis -clk_nets [lmap name $tree_nets { if {$name ni $storage_nets} { set name } else continue }] \
     -sink_clustering_size $clock_cluster_size -buf_list $clock_buffers -sink_clustering_buffer $clock_leaf_buffer -no_timing
 
@@ -354,7 +417,7 @@ estimate_parasitics -placement
 set sram_buffers {}
 set sram_index 0
 dict for {inst gate} $sram_gate {
-    set gated [[$gate findITerm GCLK] getNet]
+    set gated [expr {[dict exists $engine_drives $gate] ? [dict get $engine_drives $gate] : [[$gate findITerm GCLK] getNet]}]
     set buffer [add_clock_buffer clock_sram_[incr sram_index] $sram_clock_buffer $gated {} {*}[center $gate]]
     foreach pin {A_CLK B_CLK} { [$inst findITerm $pin] connect [[$buffer findITerm X] getNet] }
     dict set sram_buffers $inst $buffer

@@ -7,7 +7,7 @@ read_lef $macro_lef
 foreach lib $slow_libs { read_liberty $lib }
 read_db $results/3_2_stitch.odb
 read_sdc $func_sdc
-source $platform/setRC.tcl
+set_layer_parasitics
 set_thread_count $place_threads
 source flow/engine_padding.tcl
 
@@ -17,6 +17,15 @@ adopt_added_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Spare cells stay where they are from here on.
+set fixed 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    $inst setPlacementStatus FIRM
+    incr fixed
+}
+puts "spare cells fixed: $fixed"
 
 write_db $results/3_3_place.odb
 write_def $results/3_3_place.def

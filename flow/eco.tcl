@@ -12,7 +12,7 @@ foreach lib $fast_libs { read_liberty -corner fast $lib }
 read_db $results/5_2_route.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
-source $platform/setRC.tcl
+set_layer_parasitics
 read_spef $results/5_2_route.spef
 set_thread_count $place_threads
 set_routing_layers -signal $routing_layers -clock $clock_trunk_layers
@@ -43,9 +43,37 @@ proc misses {} {
     read_sdc $::func_sdc
     return $found
 }
+# CLOCK SLEW
+# A clock net whose pins pass the aim on the extracted wires at the slow
+# corner gets its driver one size larger. The sign-off's maximum RC reads
+# these slews about a tenth higher, against the constraints' 0.22 ns.
+proc slow_clock_drivers {} {
+    set found {}
+    foreach clock [all_clocks] {
+        foreach net [sta::find_clk_nets $clock] {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set inst [$driver getInst]
+            if {![dict exists $::clock_upsizes [[$inst getMaster] getName]]} continue
+            # A buffer behind a clock gate keeps its size: a larger input
+            # slowed the gate's own edge to over 0.5 ns.
+            set feed [[[$inst findITerm A] getNet] getFirstOutput]
+            if {$feed ne "NULL" && [[[$feed getInst] getMaster] getName] eq $::clock_gate_cell} continue
+            set worst 0.0
+            foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+                set worst [expr {max($worst, [get_property $pin slew_max])}]
+            }
+            if {$worst > $::clock_slew_eco} { dict set found [$inst getName] $worst }
+        }
+    }
+    return $found
+}
+set upsizes [slow_clock_drivers]
+
 detailed_route -check_only -output_drc $reports/eco_drc_before.rpt
 set markers [detailed_route_num_drvs]
 set before [misses]
+if {[dict size $upsizes]} { lappend before "[dict size $upsizes] clock drivers over [format %.2f $clock_slew_eco] ns of slew" }
 puts "misses before the ECO: [expr {[llength $before] ? [join $before {; }] : {none}}], router markers $markers"
 
 if {[llength $before] || $markers} {
@@ -55,9 +83,19 @@ if {[llength $before] || $markers} {
     # the wires are extracted now, and every net that changed is routed again
     # from what is left of its wires.
     remove_fillers
-    set locked [lmap inst [$block getInsts] { if {[$inst getPlacementStatus] eq "PLACED"} { $inst getName } else continue }]
+    set locked [lmap inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $upsizes [$inst getName]]} { $inst getName } else continue
+    }]
     foreach name $locked { [$block findInst $name] setPlacementStatus LOCKED }
     global_route -start_incremental
+    dict for {name slew} $upsizes {
+        set inst [$block findInst $name]
+        set master [$inst getMaster]
+        $inst setDoNotTouch 0
+        $inst swapMaster [[ord::get_db] findMaster [dict get $clock_upsizes [$master getName]]]
+        $inst setDoNotTouch 1
+        puts [format "clock driver %s %.3f ns: %s to %s" $name $slew [$master getName] [[$inst getMaster] getName]]
+    }
 
     # Hold cells on paths that now miss setup were placed for an earlier
     # state of the logic. They are taken out and hold is repaired again after
@@ -106,6 +144,8 @@ extract_parasitics -ext_model_file $rcx_rules
 write_spef $results/6_final.spef
 read_spef $results/6_final.spef
 set after [misses]
+set upsizes_after [slow_clock_drivers]
+if {[dict size $upsizes_after]} { lappend after "[dict size $upsizes_after] clock drivers over [format %.2f $clock_slew_eco] ns of slew" }
 set report [open $reports/eco.rpt w]
 puts $report "misses before: [expr {[llength $before] ? [join $before {; }] : {none}}]"
 puts $report "misses after: [expr {[llength $after] ? [join $after {; }] : {none}}]"

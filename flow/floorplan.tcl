@@ -8,7 +8,7 @@ foreach lib $slow_libs { read_liberty $lib }
 read_verilog $::env(NETLIST)
 link_design $design
 read_sdc $func_sdc
-source $platform/setRC.tcl
+set_layer_parasitics
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -207,8 +207,9 @@ foreach inst $macros {
 # and register bank (south). The placer closes a region to all cells outside
 # its group, so one row in every few stays outside the regions for the clock
 # tree and the buffers of later repairs.
-proc add_region {name boxes patterns} {
-    global block row_height region_free_rows
+proc add_region {name boxes patterns {free_rows ""}} {
+    global block row_height
+    set region_free_rows [expr {$free_rows eq "" ? $::region_free_rows : $free_rows}]
     set region [odb::dbRegion_create $block $name]
     set area 0.0
     foreach box $boxes {
@@ -307,7 +308,7 @@ foreach unit $decoder_units left [lrange $decoder_cuts 0 end-1] right [lrange $d
 set merge_x [expr {$x0 + $core_width * [dict get $unit_area merge] / $north_area}]
 add_region merge [list [list $x0 $north_strip_y $merge_x $y1]] {u_fm_merge.*}
 add_region split [list [list $merge_x $north_strip_y $x1 $y1]] {u_fm_split.*}
-add_region south [list [list $x0 $y0 $x1 [expr {$dec_rb_y - $halo_other_side}]]] {u_ctrl.* u_ahb_regs.*}
+add_region south [list [list $x0 $y0 $x1 [expr {$dec_rb_y - $halo_other_side}]]] {u_ctrl.* u_ahb_regs.*} $south_free_rows
 
 # PINS
 # Ports are placed by query along their edges. Each list is spread evenly

@@ -12,7 +12,7 @@ foreach lib $fast_libs { read_liberty -corner fast $lib }
 read_db $results/4_1_cts.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
-source $platform/setRC.tcl
+set_layer_parasitics
 set_thread_count $place_threads
 set_routing_layers -signal $routing_layers -clock $clock_trunk_layers
 set_dont_use $dont_use_cells

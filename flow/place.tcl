@@ -7,7 +7,7 @@ read_lef $macro_lef
 foreach lib $slow_libs { read_liberty $lib }
 read_db $results/2_3_pdn.odb
 read_sdc $func_sdc
-source $platform/setRC.tcl
+set_layer_parasitics
 set_thread_count $place_threads
 source flow/engine_padding.tcl
 
@@ -17,6 +17,8 @@ set_dont_use $dont_use_cells
 # GLOBAL PLACEMENT
 # Each unit's cells stay in their region's box.
 global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+source flow/spares.tcl
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -8,7 +8,7 @@ read_lef $macro_lef
 foreach lib $slow_libs { read_liberty $lib }
 read_db $results/3_3_place.odb
 read_sdc $func_sdc
-source $platform/setRC.tcl
+set_layer_parasitics
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -54,5 +54,22 @@ foreach region [$block getRegions] {
         [expr {100 * [dict get $region_area $name] / $area}]]
 }
 puts $report [format "outside    %6d cells, %.0f um2" [dict get $region_cells outside] [expr {[dict get $region_area outside] / $dbu / $dbu}]]
+
+# SPARE CELLS
+# By cluster region (the register bank's clusters as bank) and by kind.
+set spare_regions {}
+set spare_kinds {}
+set spare_area 0.0
+foreach inst [$block getInsts] {
+    if {![regexp {^spare_([a-z0-9]+)_} [$inst getName] -> region]} continue
+    set master [$inst getMaster]
+    dict incr spare_regions $region
+    dict incr spare_kinds [$master getName]
+    set spare_area [expr {$spare_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+puts $report [format "spare cells %d, %.0f um2, %.2f%% of the standard-cell area" [tcl::mathop::+ {*}[dict values $spare_regions]] \
+    $spare_area [expr {100 * $spare_area * $dbu * $dbu / $cell_area}]]
+puts $report "spare cells by region: [join [lmap {name count} $spare_regions { set _ "$name $count" }] {, }]"
+puts $report "spare cells by kind: [join [lmap {name count} [lsort -stride 2 $spare_kinds] { set _ "[string map {sg13g2_ {}} $name] $count" }] {, }]"
 close $report
 puts [exec cat $reports/place_summary.rpt]

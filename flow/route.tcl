@@ -11,7 +11,7 @@ foreach lib $fast_libs { read_liberty -corner fast $lib }
 read_db $results/5_1_grt.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
-source $platform/setRC.tcl
+set_layer_parasitics
 set_thread_count $place_threads
 set_routing_layers -signal $routing_layers -clock $clock_trunk_layers
 

@@ -7,7 +7,7 @@ read_lef $macro_lef
 foreach lib $slow_libs { read_liberty $lib }
 read_db $results/3_1_place.odb
 read_sdc $func_sdc
-source $platform/setRC.tcl
+set_layer_parasitics
 set_thread_count $place_threads
 set_dont_use $dont_use_cells
 
@@ -32,6 +32,7 @@ set scan_masters [lmap {plain scan} $scan_swaps { $db findMaster $scan }]
 set domains {codec_clk {} hclk {}}
 foreach inst [$block getInsts] {
     if {[$inst getMaster] ni $scan_masters} continue
+    if {[string match spare_* [$inst getName]] && [[$inst findITerm SCD] getNet] ne "NULL"} continue
     set port [clock_port [[$inst findITerm CLK] getNet]]
     if {![dict exists $domains $port]} { error "[plain_name $inst] is clocked from '$port'" }
     dict lappend domains $port $inst

@@ -11,6 +11,13 @@ set slow_libs [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 set fast_libs [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $kit/sg13g2_sram/lib/${macro_master}_fast_1p32V_m55C.lib]
 set rcx_rules $platform/rcx_patterns.rules
+# The platform's RC settings give Via1 to Via4 2 ohm a cut, a tenth of the
+# kit's 20 ohm that the sign-off's extraction takes. The clock trees read
+# about 0.1 ns early with them, so every stage puts the kit's value back.
+proc set_layer_parasitics {} {
+    source $::platform/setRC.tcl
+    foreach via {Via1 Via2 Via3 Via4} { set_layer_rc -via $via -resistance 20.0E-3 }
+}
 set func_sdc constraints/luquillo_fbc_func.sdc
 set shift_sdc constraints/luquillo_fbc_shift.sdc
 set site CoreSite
@@ -20,7 +27,8 @@ set site_width 0.48
 # FLOORPLAN
 # The final revision's engines fill the same outline to about 53%.
 set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "base"}]
-set utilization [dict get {base 0.51 final 0.53} $revision]   ;# cell area over the core outside the SRAMs
+set layout_revision [dict get {base base final final final_eco1 final} $revision]   ;# a late change keeps its layout's
+set utilization [dict get {base 0.51 final 0.53} $layout_revision]   ;# cell area over the core outside the SRAMs
 set aspect_ratio 2.0                ;# core width over height
 # Fixed at RTL freeze from the base netlist at the utilization and aspect
 # ratio above (specification, Floorplan).
@@ -39,6 +47,11 @@ set halo_pin_side 7.56              ;# keep-out on the SRAM edge that holds the 
 set halo_other_side 3.78
 set tie_loads_max 8
 set region_free_rows 8               ;# one row in eight stays outside the regions
+# The south strip's free rows also take the port buffers of 109 pins, the
+# reset logic and the buffers of its long nets. With one in eight, those
+# went 200 um north into the decoder band and shift mode missed its reset
+# bound by up to 3.3 ns.
+set south_free_rows 4
 set region_density_max 0.75          ;# placed cell area over each region, before the tree
 set pin_layer_vertical Metal2
 set pin_layer_horizontal Metal3
@@ -73,6 +86,34 @@ set routing_layers Metal2-Metal5
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
     sg13g2_dlygate4sd3_1 sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1}
 
+# SPARE CELLS
+# Clusters of spare cells for later metal-only changes (specification,
+# Spare cells and late changes). A standard cluster sits in every region,
+# one for about every 30,000 um2 of the region's cells, twice as many
+# in the south strip. Its two flops hang behind a spare clock gate that is
+# held closed. The register bank gets clusters of its own on hclk.
+set spare_logic_per_cluster 30000.0
+set spare_density_scale {south 2.0}
+set spare_cluster {
+    flop sg13g2_sdfrbpq_1 2  xor2 sg13g2_xor2_1 1  xnor2 sg13g2_xnor2_1 1
+    nand4 sg13g2_nand4_1 1  nor4 sg13g2_nor4_1 1  nand3 sg13g2_nand3_1 1  nor3 sg13g2_nor3_1 1
+    nand2 sg13g2_nand2_1 2  nor2 sg13g2_nor2_1 2  inv sg13g2_inv_1 3
+    aoi21 sg13g2_a21oi_1 1  oai21 sg13g2_o21ai_1 1  aoi22 sg13g2_a22oi_1 1  mux2 sg13g2_mux2_1 1
+    buf sg13g2_buf_2 1  diode sg13g2_antennanp 1
+}
+set spare_bank_clusters 4
+set spare_bank_cluster {
+    flop sg13g2_sdfrbpq_1 6  xor2 sg13g2_xor2_1 4  xnor2 sg13g2_xnor2_1 5
+    nand4 sg13g2_nand4_1 2  nor4 sg13g2_nor4_1 2  nand3 sg13g2_nand3_1 2  nor3 sg13g2_nor3_1 2
+    nand2 sg13g2_nand2_1 3  nor2 sg13g2_nor2_1 3  inv sg13g2_inv_1 4
+    aoi21 sg13g2_a21oi_1 1  oai21 sg13g2_o21ai_1 1  aoi22 sg13g2_a22oi_1 1  mux2 sg13g2_mux2_1 1
+    and2 sg13g2_and2_1 1  or2 sg13g2_or2_1 1  buf sg13g2_buf_2 1  diode sg13g2_antennanp 2
+}
+set spare_bank_pattern {u_ahb_regs.*}
+set spare_top_region south              ;# spares start from its upper rows, clear of the pins
+set spare_gate_cell sg13g2_slgcp_1
+set spare_fanout_buffer sg13g2_buf_2     ;# takes a change's loads off a net at the fanout limit
+
 # CLOCK TREE
 set clock_gate_cell sg13g2_slgcp_1
 set engine_gate_pattern {g_engine*_gate.u_cell}
@@ -87,15 +128,24 @@ set clock_tap_buffer_small sg13g2_buf_4  ;# behind a gate whose registers spread
 set clock_gate_span_max 100.0          ;# um of half perimeter that a buf_2 drives within 150 ps
 set clock_trunk_buffer sg13g2_buf_16
 set clock_tap_buffer sg13g2_buf_8
+set clock_engine_buffer sg13g2_buf_8   ;# beside each engine gate, which drives it alone
+set clock_gate_drive_buffer sg13g2_buf_4  ;# beside a gate with a tree below it, which it drives alone
+set clock_gate_root_buffer sg13g2_buf_16  ;# behind that buffer, the root of the tree
+# Below the storage gates the tree builder aims under the constraints'
+# 0.22 ns, as the sign-off's maximum RC adds about a tenth to the flow's
+# slews there. Those gates are open in under 1% of the cycles, so the larger
+# buffers cost little; on the running trees the same aim took 1.6 mW more.
+set clock_slew_aim 0.18
 set clock_pad_buffer sg13g2_buf_2
 set clock_cluster_size 8              ;# the kit's fanout limit holds on clock nets too
 set clock_trunk_layers Metal4-Metal5
-# Mean arrival of every branch at the tree stage, slow corner. From the same
-# target the final revision's routed tree came out 0.068 ns earlier than the
-# base's, and 0.061 ns later with 0.07 ns more (the padding moves in whole
-# buffers), so its target is 0.035 ns higher and both give the frame-memory
-# controller one mean (run 11, hand-off clock check).
-set clock_branch_target [dict get {base 2.45 final 2.485} $revision]
+# Mean arrival of every branch at the tree stage, slow corner. The sign-off's
+# parasitics put the latest register 0.55 ns after this mean in release 1.1
+# (maximum RC and the kit's via resistance), so the target leaves the
+# insertion delay about 50 ps under its 3.0 ns limit. The final revision's
+# target is 0.035 ns higher, as its routed tree comes out earlier from the
+# same target, and both give the frame-memory controller one mean.
+set clock_branch_target [dict get {base 2.37 final 2.405} $layout_revision]
 set clock_pad_delay 0.1                ;# first guess for one padding buffer, refined per branch
 set clock_pad_step_min 0.05            ;# the least that one padding buffer adds
 set clock_pad_round_max 4              ;# padding buffers a branch takes in one round
@@ -107,6 +157,8 @@ set setup_margin 0.3
 set hold_margin 0.1                   ;# the SRAM inputs need it at the slow corner
 set eco_hold_margin 0.05
 set eco_setup_margin 0.1
+set clock_slew_eco 0.19                 ;# extracted slow-corner slew at which a clock driver grows
+set clock_upsizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set hold_buffers {sg13g2_buf_1 sg13g2_buf_2}  ;# what hold repair also takes
 set port_buffer sg13g2_buf_4

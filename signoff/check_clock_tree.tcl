@@ -32,11 +32,15 @@ foreach cell [get_cells -hierarchical *] {
     foreach name {A_CLK B_CLK} { dict set clock_pins "[get_full_name $cell]/$name" codec_clk }
 }
 if {[dict size $clock_pins] < 1000} { miss "only [dict size $clock_pins] clock pins were found" }
+# Spare flops sit behind spare clock gates whose enable is tied low, so in
+# function no clock reaches them. Every other clock pin must have one.
 set latest {}
 set arrivals {}
+set spares 0
 dict for {name clock} $clock_pins {
     set time [arrival [get_pins $name]]
-    if {$time eq "" || $time > 1e9} { miss "$name has no clock arrival"; continue }
+    if {[string match spare_* $name] && ($time eq "" || abs($time) > 1e9)} { incr spares; continue }
+    if {$time eq "" || abs($time) > 1e9} { miss "$name has no clock arrival"; continue }
     dict set arrivals $name $time
     if {![dict exists $latest $clock] || $time > [lindex [dict get $latest $clock] 0]} { dict set latest $clock [list $time $name] }
     if {$time > $insertion_max} { miss [format "%s at %.3f ns, over %.1f ns" $name $time $insertion_max] }
@@ -44,6 +48,7 @@ dict for {name clock} $clock_pins {
 dict for {clock worst} $latest {
     puts [format "insertion delay %-9s %.3f ns at %s" $clock {*}$worst]
 }
+puts "spare flops behind closed gates, not clocked in function: $spares"
 
 # PORT REGISTERS
 # Registers that launch to an output or capture from an input of a budgeted

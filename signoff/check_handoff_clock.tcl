@@ -27,13 +27,15 @@ read_sdc $constraints
 
 # CLOCK ARRIVALS
 # The latest rising arrival at every codec_clk register, without the SRAM
-# clock pins, as the layout's clock check takes it.
+# clock pins and the spare flops behind closed gates, as the layout's clock
+# check takes it.
 set arrivals {}
 set unread {}
 foreach pin [all_registers -clock [get_clocks codec_clk] -clock_pins] {
     set name [get_full_name $pin]
     if {[string match *_CLK $name]} continue
     set time [get_property $pin arrival_max_rise]
+    if {[string match spare_* $name] && ($time eq "" || abs($time) > 1e9)} continue
     if {$time eq "" || abs($time) > 1e9} { lappend unread $name; continue }
     dict set arrivals $name $time
 }

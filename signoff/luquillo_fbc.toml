@@ -124,6 +124,16 @@ command = "make check-layout BUILD=$build -o $build/6_final.def -o $build/6_fina
 says = "MISS u_collector.pnl_valid$_DFFE_PN0P_/CLK is"
 needs = ["$build/6_final.spef"]
 
+# The copy holds no parasitics of the sign-off run, so the flow's own stand
+# for the slow corner's, with the wire into one register's clock pin made
+# resistive.
+[[fault]]
+name = "clock_pin_slew"
+build = "python3 tests/faults/resistive_clock_wire.py $build/6_final.spef 'u_distributor.frame_end$_DFF_PN0_:CLK' 1e5"
+command = "make check-clock-slew BUILD=$build SPEF=$build/6_final.spef CLOCK_SLEW_CORNERS=slow_1p08V_125C CLOCK_SLEW_MODES=func"
+says = "MISS u_distributor.frame_end$_DFF_PN0_/CLK slew"
+needs = ["$build/6_final.spef", "$build/6_final.def"]
+
 [[fault]]
 name = "pin_wrong_side"
 build = "python3 tests/faults/mirror_pin.py $build/6_final.def rnd_valid"
@@ -145,6 +155,14 @@ name = "scan_inputs_swapped"
 build = "python3 tests/faults/swap_scan_inputs.py $build/6_final.v 1 2"
 command = "make scan-shift BUILD=$build -o $build/6_final.v"
 says = ": FAIL, "
+needs = ["$build/6_final.v"]
+
+# One flop of a codec chain takes the clock of a flop in the hclk chain.
+[[fault]]
+name = "scan_clock_mixed"
+build = "python3 tests/faults/mix_scan_clock.py $build/6_final.v 3 7"
+command = "make scan-shift BUILD=$build -o $build/6_final.v"
+says = "and 1 on hclk"
 needs = ["$build/6_final.v"]
 
 [[fault]]

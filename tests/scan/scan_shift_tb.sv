@@ -8,10 +8,25 @@ module scan_shift_tb;
   localparam int MAX_LENGTH = 8000;
 
   // CLOCKS
+  // The cells have no delay, so a chain that runs from one clock into the
+  // other shifts correctly while the two edges coincide. With hclk moved by
+  // +hclk_lag ns (0 to 39), a flop on the earlier clock feeds one on the
+  // later clock within the same cycle, and the chain drops a bit.
+  localparam int PERIOD = 40;
+  int   hclk_lag = 0;
   logic codec_clk = 1'b1;
   logic hclk = 1'b1;
-  always #20 codec_clk = ~codec_clk;
-  always #20 hclk = ~hclk;
+  always #(PERIOD / 2) codec_clk = ~codec_clk;
+
+  initial begin
+    if ($value$plusargs("hclk_lag=%d", hclk_lag) && (hclk_lag < 0 || hclk_lag >= PERIOD)) begin
+      $display("hclk_lag %0d is outside 0 to %0d", hclk_lag, PERIOD - 1);
+      $display("SCAN FAIL");
+      $finish;
+    end
+    #(hclk_lag);
+    forever #(PERIOD / 2) hclk = ~hclk;
+  end
 
   // DEVICE
   wire  [7:0] scan_in;
@@ -118,6 +133,7 @@ module scan_shift_tb;
   initial begin
     bit failed = 1'b0;
     wait (finished == CHAINS);
+    $display("hclk %0d ns after codec_clk", hclk_lag);
     for (int i = 0; i < CHAINS; i++) begin
       $display("chain %0d %-9s length %0d: %s, %0d of %0d bits wrong",
                i, (i == 7) ? "hclk" : "codec_clk", length[i],
