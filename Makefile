@@ -3,7 +3,9 @@ TOP := luquillo_fbc
 # REVISIONS
 # The base revision builds from the tree as it stands. The final revision
 # builds from a copy with eco/final_revision.patch applied, in the base's
-# outline with every pin taken from the base's routed layout.
+# outline with every pin taken from the base's routed layout. final_eco1 is
+# the final revision's first late change: its RTL adds eco/final_eco1.patch,
+# and its layout is the final's routed layout changed in metal only.
 REVISION := base
 export REVISION
 ifeq ($(REVISION),final)
@@ -13,9 +15,21 @@ BUILD := build/$(TOP)_final
 BASE_BUILD := build/$(TOP)
 export BASE_DEF := $(BASE_BUILD)/6_final.def
 IMAGE_SUFFIX := _final
-SOURCE_STATUS := $(shell mkdir -p build/final && bash eco/make_source.sh eco/final_revision.patch $(SOURCE) >&2 && echo ok)
+SOURCE_STATUS := $(shell mkdir -p build/final && bash eco/make_source.sh $(SOURCE) eco/final_revision.patch >&2 && echo ok)
 ifneq ($(SOURCE_STATUS),ok)
 $(error the final revision's patch does not apply)
+endif
+else ifeq ($(REVISION),final_eco1)
+SOURCE := build/final_eco1/src
+DESIGN := $(SOURCE).json
+BUILD := build/$(TOP)_final_eco1
+BASE_BUILD := build/$(TOP)
+FINAL_BUILD := build/$(TOP)_final
+BASE_DEF :=
+IMAGE_SUFFIX := _final_eco1
+SOURCE_STATUS := $(shell mkdir -p build/final_eco1 && bash eco/make_source.sh $(SOURCE) eco/final_revision.patch eco/final_eco1.patch >&2 && echo ok)
+ifneq ($(SOURCE_STATUS),ok)
+$(error the patches of final_eco1 do not apply)
 endif
 else ifeq ($(REVISION),base)
 SOURCE := .
@@ -24,7 +38,7 @@ BUILD := build/$(TOP)
 BASE_DEF :=
 IMAGE_SUFFIX :=
 else
-$(error REVISION is base or final)
+$(error REVISION is base, final or final_eco1)
 endif
 RESULTS := $(BUILD)
 REPORTS := $(BUILD)/reports
@@ -43,7 +57,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)
 
 include tools/tools.mk
 
-.PHONY: ci-revision power-sources all synth floorplan place cts route gds check-floorplan check-layout scan-shift early equivalence test ci signoff FORCE
+.PHONY: ci-revision ci-change power-sources all synth floorplan place cts route gds check-floorplan check-layout scan-shift early equivalence test ci signoff FORCE
 .DELETE_ON_ERROR:
 
 all: place
@@ -53,10 +67,12 @@ all: place
 ifeq ($(REVISION),final)
 $(BASE_DEF):
 	$(MAKE) REVISION=base route
+endif
 
-# The final revision's hand-off checks read the base's hand-off set, which
+# The other revisions' hand-off checks read the base's hand-off set, which
 # sign-off builds first where it is missing. The checks themselves build
 # nothing.
+ifneq ($(REVISION),base)
 BASE_HANDOFF := $(addprefix $(HANDOFF_BASE)/$(TOP),.v .lef _pins.csv \
     $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef _func_$(corner).sdc))
 $(BASE_HANDOFF) &: | $(BASE_DEF)
@@ -132,15 +148,19 @@ $(RESULTS)/3_1_place.odb: $(STAMPS)/place.sum
 $(RESULTS)/3_2_stitch.odb: $(STAMPS)/scan_stitch.sum
 	$(call layout_stage,flow/scan_stitch.tcl,scan_stitch)
 
+ifneq ($(REVISION),final_eco1)
 $(RESULTS)/3_3_place.odb $(RESULTS)/3_3_place.def $(RESULTS)/3_3_place.v &: $(STAMPS)/detail_place.sum
 	$(call layout_stage,flow/detail_place.tcl,detail_place)
+endif
 
 $(REPORTS)/place_summary.rpt: $(STAMPS)/report_place.sum
 	$(call layout_stage,flow/report_place.tcl,report_place)
 	$(call layout_image)
 	cp $(REPORTS)/layout_placed.png doc/layout_placed$(IMAGE_SUFFIX).png
 
+ifneq ($(REVISION),final_eco1)
 place: $(REPORTS)/place_summary.rpt
+endif
 
 # CLOCK TREE
 $(RESULTS)/4_1_cts.odb: $(STAMPS)/cts.sum
@@ -157,10 +177,57 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/global_route.sum
 $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_route.spef &: $(STAMPS)/route.sum
 	$(call layout_stage,flow/route.tcl,route)
 
+ifneq ($(REVISION),final_eco1)
 $(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.spef &: $(STAMPS)/eco.sum
 	$(call layout_stage,flow/eco.tcl,eco)
+endif
 
 route: $(RESULTS)/6_final.def
+
+# LATE CHANGE
+# final_eco1 starts from the final revision's routed layout, which is made
+# first where it is missing, and copied into a folder of its own: the
+# routed database and DEF as the change's start and the frozen check's, and
+# the placed database and stitch log that the floorplan and scan checks
+# read. The change's added logic is synthesized in the kinds of cell that
+# the register bank's spare clusters hold, and the ECO stage maps it onto
+# spares and routes the nets that it touches.
+ifeq ($(REVISION),final_eco1)
+FINAL_COPIES := 6_final.odb 6_final.def 3_3_place.odb 3_3_place.def 3_3_place.v reports/scan_stitch.log
+$(addprefix $(FINAL_BUILD)/,$(FINAL_COPIES)) &: FORCE
+	$(MAKE) REVISION=final route
+
+define copy_final
+	mkdir -p $(@D)
+	cmp -s $< $@ || cp $< $@
+endef
+$(BUILD)/start/%: $(FINAL_BUILD)/%
+	$(copy_final)
+$(RESULTS)/3_3_place.%: $(FINAL_BUILD)/3_3_place.%
+	$(copy_final)
+$(REPORTS)/scan_stitch.log: $(FINAL_BUILD)/reports/scan_stitch.log
+	$(copy_final)
+
+SPARE_LOGIC_CELLS := $(shell echo 'source flow/settings.tcl; puts [lsort -unique [lmap {kind master count} $$spare_bank_cluster {set master}]]' | tclsh)
+CHANGE := $(BUILD)/change
+$(CHANGE)/delta.tcl: eco/final_eco1_delta.sv flow/delta_netlist.py flow/settings.tcl
+	$(call synthesize_delta,eco/final_eco1_delta.sv,final_eco1_delta,$(CHANGE)/delta.v)
+	python3 flow/delta_netlist.py $(CHANGE)/delta.v $@
+
+$(STAMPS)/change.sum: $(BUILD)/start/6_final.odb $(BUILD)/start/6_final.def $(CHANGE)/delta.tcl eco/final_eco1.tcl \
+    flow/change.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC) FORCE
+	$(stamp)
+
+export CHANGE_START := $(BUILD)/start
+export CHANGE_DELTA := $(CHANGE)/delta.tcl
+export CHANGE_BINDING := eco/final_eco1.tcl
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.def $(RESULTS)/6_final.v $(RESULTS)/6_final.spef &: $(STAMPS)/change.sum \
+    $(RESULTS)/3_3_place.odb $(RESULTS)/3_3_place.def $(RESULTS)/3_3_place.v $(REPORTS)/scan_stitch.log
+	$(call layout_stage,flow/change.tcl,change)
+
+place: $(RESULTS)/3_3_place.odb
+signoff: $(NETLIST)
+endif
 
 # GDS
 $(RESULTS)/6_final.gds: $(STAMPS)/gds.sum
@@ -286,7 +353,7 @@ check-handoff:
 	$(MAKE) --no-print-directory check-handoff-abstract || status=1; \
 	$(MAKE) --no-print-directory check-handoff-match || status=1; \
 	$(MAKE) --no-print-directory check-handoff-timing || status=1; \
-	if [ $(REVISION) = final ]; then \
+	if [ $(REVISION) != base ]; then \
 	    $(MAKE) --no-print-directory check-handoff-clock || status=1; \
 	else \
 	    echo "clock match not run: the base is the reference that the final revision is held to"; \
@@ -363,6 +430,7 @@ signoff: $(RESULTS)/6_final.gds $(REPORTS)/layout_routed.png handoff
 ci:
 	$(MAKE) ci-revision REVISION=base
 	$(MAKE) ci-revision REVISION=final
+	$(MAKE) ci-change REVISION=final_eco1
 
 # The sign-off's checks of the RTL and benches read no file of the flow, so
 # they run beside the flow through placement; their report follows the
@@ -377,6 +445,20 @@ ci-revision:
 	{ $(MAKE) place && $(MAKE) check-floorplan \
 	    && bash tests/xcheck/run_netlist.sh $(RESULTS)/3_3_place.v \
 	    && $(MAKE) early && $(MAKE) equivalence; } || status=1; \
+	wait $$checks || { echo "MISS the sign-off's checks of the RTL and benches failed"; status=1; }; \
+	cat build/ci_signoff_$(REVISION).log; \
+	exit $$status
+
+# A late change has no layout of its own before the final's is routed, so
+# CI runs its tests and the sign-off's checks of its RTL and benches.
+ci-change:
+	@mkdir -p build; \
+	echo "signoff run $(SIGNOFF) $(SIGNOFF_VARS) --only lock,design,bench,coverage,mutants -j 8 (beside the tests)"; \
+	signoff run $(SIGNOFF) $(SIGNOFF_VARS) --only lock,design,bench,coverage,mutants -j 8 \
+	    > build/ci_signoff_$(REVISION).log 2>&1 & checks=$$!; \
+	status=0; \
+	$(MAKE) test || status=1; \
+	bash $(SOURCE)/tests/xcheck/run.sh || status=1; \
 	wait $$checks || { echo "MISS the sign-off's checks of the RTL and benches failed"; status=1; }; \
 	cat build/ci_signoff_$(REVISION).log; \
 	exit $$status

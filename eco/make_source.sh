@@ -1,17 +1,20 @@
 #!/bin/bash
-# usage: eco/make_source.sh PATCH OUT
-# Writes the final revision's source to OUT: a copy of the base's RTL,
-# benches and cases with PATCH applied, and OUT.json, the design description
+# usage: eco/make_source.sh OUT PATCH...
+# Writes a revision's source to OUT: a copy of the base's RTL, benches and
+# cases with each PATCH applied in turn, and OUT.json, the design description
 # that names the copy. Files are rewritten only where their content changes.
 set -eu
-patch_file=$(realpath "$1")
-out=$2
+out=$1
+shift
 work=$out.new
 
 rm -rf "$work"
 mkdir -p "$work"
 cp -r rtl tb tests tools model design.json "$work"/
-(cd "$work" && patch -p1 --quiet --forward --no-backup-if-mismatch < "$patch_file")
+for patch_file in "$@"; do
+  patch_path=$(realpath "$patch_file")
+  (cd "$work" && patch -p1 --quiet --forward --no-backup-if-mismatch < "$patch_path")
+done
 
 python3 - "$work" "$out" <<'PY'
 import json
