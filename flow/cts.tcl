@@ -35,6 +35,12 @@ proc centroid {iterms} {
     }
     list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
 }
+# Half the perimeter of the box around some loads, in um.
+proc span {iterms} {
+    set xs [lmap iterm $iterms { lindex [center [$iterm getInst]] 0 }]
+    set ys [lmap iterm $iterms { lindex [center [$iterm getInst]] 1 }]
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
 proc loads {net} { lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue } }
 proc is_gate {inst} { expr {[[$inst getMaster] getName] eq $::clock_gate_cell} }
 proc is_buffer {inst} { string match sg13g2_buf_* [[$inst getMaster] getName] }
@@ -231,7 +237,7 @@ proc load_kind {inst} {
 # one tap for its whole width left up to 0.31 ns of slew at the far loads.
 set taps {}
 proc add_taps {prefix net levels {sides {""}}} {
-    global taps clock_tap_buffer
+    global taps clock_tap_buffer clock_trunk_buffer clock_tap_span_max
     foreach band $levels {
         foreach half $sides {
             foreach kind {registers gates storage} {
@@ -247,7 +253,8 @@ proc add_taps {prefix net levels {sides {""}}} {
                 if {![llength $tap_loads]} continue
                 set place [expr {$half eq "" ? $band : "${band}_$half"}]
                 set name [expr {$kind eq "registers" ? "${prefix}$place" : "${prefix}${place}_$kind"}]
-                dict set taps $name [add_clock_buffer clock_tap_$name $clock_tap_buffer $net $tap_loads {*}[centroid $tap_loads]]
+                set master [expr {[span $tap_loads] > $clock_tap_span_max ? $clock_trunk_buffer : $clock_tap_buffer}]
+                dict set taps $name [add_clock_buffer clock_tap_$name $master $net $tap_loads {*}[centroid $tap_loads]]
             }
         }
     }
@@ -296,7 +303,8 @@ foreach gate $gates {
         set tap_loads [lmap iterm [loads $net] { if {[is_gate [$iterm getInst]] == ($kind eq "gates")} { set iterm } else continue }]
         if {![llength $tap_loads]} continue
         set name "[engine_name $gate]_$kind"
-        dict set taps $name [add_clock_buffer clock_tap_$name $clock_tap_buffer $net $tap_loads {*}[centroid $tap_loads]]
+        set master [expr {[span $tap_loads] > $clock_tap_span_max ? $clock_trunk_buffer : $clock_tap_buffer}]
+        dict set taps $name [add_clock_buffer clock_tap_$name $master $net $tap_loads {*}[centroid $tap_loads]]
     }
     # The gate's own output reached 154 to 227 ps with the taps and SRAM
     # buffers on it, over the tree's slew limit, so it drives one buffer.
@@ -309,12 +317,6 @@ detailed_placement
 # Only the nets below the trunk get a tree, each balanced in itself. The
 # branches are evened out afterwards.
 set tree_nets [lmap {name tap} $taps { [[$tap findITerm X] getNet] getName }]
-# Half the perimeter of the box around some loads, in um.
-proc span {iterms} {
-    set xs [lmap iterm $iterms { lindex [center [$iterm getInst]] 0 }]
-    set ys [lmap iterm $iterms { lindex [center [$iterm getInst]] 1 }]
-    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
-}
 
 # An engine gate drives its two taps and, later, its SRAM buffers, and gets
 # no tree. A gate with no more registers than a clock buffer may drive gets
@@ -341,7 +343,6 @@ foreach gate $gates {
     add_clock_buffer clock_leaf_[incr gate_buffers] $master $net $gate_loads {*}[center $gate]
 }
 puts "clock gates with a buffer of their own: $gate_buffers, gates with a tree below a buffer: $gate_drives"
-lappend tree_nets [[[$block findBTerm hclk] getNet] getName]
 
 # The trees below the storage gates are built first, with buf_4 leaves. They
 # are the deepest and widest of the tree, their gates are open in under 1%
@@ -357,6 +358,10 @@ clock_tree_synthesis -clk_nets $storage_nets -sink_clustering_size $clock_cluste
     -buf_list $clock_buffers -sink_clustering_buffer $clock_tap_buffer_small -max_slew $clock_slew_aim -no_timing
 clock_tree_synthesis -clk_nets [lmap name $tree_nets { if {$name ni $storage_nets} { set name } else continue }] \
     -sink_clustering_size $clock_cluster_size -buf_list $clock_buffers -sink_clustering_buffer $clock_leaf_buffer -no_timing
+# hclk runs at 50 MHz and spans the south strip, so its tree takes the same
+# aim as the storage trees.
+clock_tree_synthesis -clk_nets [[[$block findBTerm hclk] getNet] getName] -sink_clustering_size $clock_cluster_size \
+    -buf_list $clock_buffers -sink_clustering_buffer $clock_leaf_buffer -max_slew $clock_slew_aim -no_timing
 
 # FANOUT
 # The tree builder can leave the root of a small tree driving more than

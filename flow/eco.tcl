@@ -73,6 +73,7 @@ set upsizes [slow_clock_drivers]
 detailed_route -check_only -output_drc $reports/eco_drc_before.rpt
 set markers [detailed_route_num_drvs]
 set before [misses]
+set timing_misses [llength $before]
 if {[dict size $upsizes]} { lappend before "[dict size $upsizes] clock drivers over [format %.2f $clock_slew_eco] ns of slew" }
 puts "misses before the ECO: [expr {[llength $before] ? [join $before {; }] : {none}}], router markers $markers"
 
@@ -96,30 +97,38 @@ if {[llength $before] || $markers} {
         $inst setDoNotTouch 1
         puts [format "clock driver %s %.3f ns: %s to %s" $name $slew [$master getName] [[$inst getMaster] getName]]
     }
+    if {[dict size $upsizes]} {
+        set timing_misses [llength [misses]]
+        puts "timing misses with the larger clock drivers: $timing_misses"
+    }
 
-    # Hold cells on paths that now miss setup were placed for an earlier
-    # state of the logic. They are taken out and hold is repaired again after
-    # setup, which puts back only what the paths need now.
-    set late_holds {}
-    foreach end [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 1000 -endpoint_path_count 1] {
-        foreach pin [[$end path] pins] {
-            set inst [$pin instance]
-            if {[get_property $pin direction] ne "output" || [get_property $inst ref_name] ni [concat $hold_cells $hold_buffers]} continue
-            if {[string match hold* [get_full_name $inst]]} { dict set late_holds [get_full_name $inst] 1 }
+    # Timing is repaired only where it missed before. A repair of hold with
+    # nothing missing still pads every narrow endpoint, about 1,000 buffers.
+    if {$timing_misses} {
+        # Hold cells on paths that now miss setup were placed for an earlier
+        # state of the logic. They are taken out and hold is repaired again after
+        # setup, which puts back only what the paths need now.
+        set late_holds {}
+        foreach end [find_timing_paths -path_delay max -slack_max $eco_setup_margin -group_path_count 1000 -endpoint_path_count 1] {
+            foreach pin [[$end path] pins] {
+                set inst [$pin instance]
+                if {[get_property $pin direction] ne "output" || [get_property $inst ref_name] ni [concat $hold_cells $hold_buffers]} continue
+                if {[string match hold* [get_full_name $inst]]} { dict set late_holds [get_full_name $inst] 1 }
+            }
         }
-    }
-    puts "hold cells on late paths: [dict size $late_holds]"
-    if {[dict size $late_holds]} { remove_buffers {*}[get_cells [dict keys $late_holds]] }
-    repair_timing -setup -setup_margin $setup_margin
-    unset_dont_use $hold_cells
-    foreach sdc [list $func_sdc $shift_sdc] {
+        puts "hold cells on late paths: [dict size $late_holds]"
+        if {[dict size $late_holds]} { remove_buffers {*}[get_cells [dict keys $late_holds]] }
+        repair_timing -setup -setup_margin $setup_margin
+        unset_dont_use $hold_cells
+        foreach sdc [list $func_sdc $shift_sdc] {
+            delete_clock [all_clocks]
+            read_sdc $sdc
+            repair_timing -hold -hold_margin $eco_hold_margin
+        }
         delete_clock [all_clocks]
-        read_sdc $sdc
-        repair_timing -hold -hold_margin $eco_hold_margin
+        read_sdc $func_sdc
+        set_dont_use $hold_cells
     }
-    delete_clock [all_clocks]
-    read_sdc $func_sdc
-    set_dont_use $hold_cells
     adopt_added_cells
     detailed_placement
     foreach name $locked {

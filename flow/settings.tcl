@@ -128,6 +128,7 @@ set clock_tap_buffer_small sg13g2_buf_4  ;# behind a gate whose registers spread
 set clock_gate_span_max 100.0          ;# um of half perimeter that a buf_2 drives within 150 ps
 set clock_trunk_buffer sg13g2_buf_16
 set clock_tap_buffer sg13g2_buf_8
+set clock_tap_span_max 1400.0          ;# um of half perimeter of its registers past which a tap is a buf_16
 set clock_engine_buffer sg13g2_buf_8   ;# beside each engine gate, which drives it alone
 set clock_gate_drive_buffer sg13g2_buf_4  ;# beside a gate with a tree below it, which it drives alone
 set clock_gate_root_buffer sg13g2_buf_16  ;# behind that buffer, the root of the tree
@@ -143,9 +144,10 @@ set clock_trunk_layers Metal4-Metal5
 # parasitics put the latest register 0.55 ns after this mean in release 1.1
 # (maximum RC and the kit's via resistance), so the target leaves the
 # insertion delay about 50 ps under its 3.0 ns limit. The final revision's
-# target is 0.035 ns higher, as its routed tree comes out earlier from the
-# same target, and both give the frame-memory controller one mean.
-set clock_branch_target [dict get {base 2.37 final 2.405} $layout_revision]
+# routed tree came out 0.067 ns later than the base's from a target
+# 0.035 ns higher, so its target is 0.02 ns lower, and both give the
+# frame-memory controller one mean.
+set clock_branch_target [dict get {base 2.37 final 2.35} $layout_revision]
 set clock_pad_delay 0.1                ;# first guess for one padding buffer, refined per branch
 set clock_pad_step_min 0.05            ;# the least that one padding buffer adds
 set clock_pad_round_max 4              ;# padding buffers a branch takes in one round
