@@ -81,6 +81,19 @@ $(BASE_HANDOFF) &: | $(BASE_DEF)
 signoff: $(BASE_HANDOFF)
 endif
 
+# A late change's abstract and pins are held to those of the revision it
+# changes, whose hand-off set sign-off builds first where it is missing.
+ifeq ($(REVISION),final_eco1)
+HANDOFF_MATCH := $(FINAL_BUILD)/handoff
+FINAL_HANDOFF := $(addprefix $(HANDOFF_MATCH)/$(TOP),.lef _pins.csv)
+$(FINAL_HANDOFF) &:
+	$(MAKE) REVISION=final handoff
+
+signoff: $(FINAL_HANDOFF)
+else
+HANDOFF_MATCH := $(HANDOFF_BASE)
+endif
+
 # CONTENT STAMPS
 # Each stage depends on a stamp that holds the checksums of its inputs. The
 # stamp is rewritten only when a sum changes, so a stage reruns when the
@@ -321,7 +334,7 @@ check-handoff-abstract:
 	python3 signoff/check_handoff_abstract.py $(HANDOFF)/$(TOP).lef $(RESULTS)/6_final.def
 
 check-handoff-match:
-	python3 signoff/check_handoff_match.py $(HANDOFF_BASE) $(HANDOFF)
+	python3 signoff/check_handoff_match.py $(HANDOFF_MATCH) $(HANDOFF)
 
 check-handoff-timing:
 	status=0; \
@@ -397,9 +410,14 @@ power-sources:
 early: $(RESULTS)/3_3_place.def
 	signoff run $(SIGNOFF) $(SIGNOFF_VARS) --early $(RESULTS)/3_3_place.def
 
+# The run leaves the spare cells out by name, so it reads placed netlists
+# only; a late change is proved by the sign-off's equiv against its
+# resynthesized RTL.
 EQUIVALENCE_NETLIST := $(RESULTS)/3_3_place.v
+ifneq ($(REVISION),final_eco1)
 equivalence: $(EQUIVALENCE_NETLIST)
 	$(call equivalence,$(EQUIVALENCE_NETLIST))
+endif
 
 test:
 	for script in $(SOURCE)/tests/unit/*/run.sh; do bash $$script || exit 1; done

@@ -4,4 +4,4 @@
 build=${1:-build/luquillo_fbc}
 planted=build/luquillo_fbc_planted
 [ -d "$planted/handoff" ] || planted=$build
-make check-handoff-match BUILD="$planted" HANDOFF_BASE="$build/handoff"
+make check-handoff-match BUILD="$planted" HANDOFF_BASE="$build/handoff" HANDOFF_MATCH="$build/handoff"
