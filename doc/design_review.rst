@@ -10,8 +10,9 @@ CG-4 come from a reading of the clock-gating plan of release 1.1, and CR-1
 and CR-2 from the review of that plan. EC-1 to EC-5 come from a reading of
 the release 1.2 job (spare cells in both revisions, the metal-only change
 final_eco1 and the two clock margins), and SR-1 to SR-7 from the review of
-its plan. Run 12 is the change's stage on the final's layout of release
-1.2, which has not been run yet.
+its plan. Run 12 is the layout work of release 1.2, the change's mapping
+step on the final's layout among it, and runs 13 to 15 are the whole
+sign-off of the base, the final revision and final_eco1.
 
 .. list-table::
    :header-rows: 1
@@ -342,8 +343,10 @@ its plan. Run 12 is the change's stage on the final's layout of release
        four clusters of its own on ``hclk``, each within about 100 um of
        its registers, with 24 flops, 16 XOR2, 20 XNOR2 and wide NAND and
        NOR gates (specification, Spare cells and late changes).
-     - Run 12, mapping step: every cell of the change on a spare of its
-       kind and clock, with the counts by kind in the run record
+     - Run 12, mapping step on the final's 1.2 layout: all 48 cells on
+       spares of their kind and the 3 registers on bank flops on ``hclk``,
+       one spare buffer for fanout and no diode, counts by kind in
+       runs/run12_spares.rst
    * - EC-2
      - A codec spare flop joined to ``hclk`` puts an ``hclk`` register in a
        codec chain. The shift constraints cut hold between the clocks, the
@@ -355,12 +358,15 @@ its plan. Run 12 is the change's stage on the final's layout of release
      - high
      - Every spare flop's clock is fixed in the layout (bank spares on the
        ``hclk`` tree and in chain 7, codec spares behind a spare gate on
-       ``codec_clk`` and in chains 0 to 6). The change's stage takes a
-       spare flop only where its traced clock is that of the register it
-       stands for.
-     - Scan shift simulation of final_eco1 with ``hclk`` a quarter period
-       off ``codec_clk``, and a trace of every chain of its netlist to one
-       clock (run 12)
+       ``codec_clk``, out of the chains after SR-1). The change's stage
+       takes a spare flop only where its traced clock is that of the
+       register it stands for.
+     - ``make scan-shift``: the trace of every chain to one clock and the
+       shift with ``hclk`` 10 ns after and 10 ns before ``codec_clk``, in
+       ``make signoff`` of every revision (run 15 for final_eco1), and the
+       fault ``scan_clock_mixed``. On release 1.1's final netlist with one
+       flop moved to ``hclk`` both fail, while the zero-offset shift
+       passes.
    * - EC-3
      - A scan flop on the running ``codec_clk`` draws about 4.5 uW with its
        share of the leaf buffer. With half of 1 to 2% of the area in flops,
@@ -382,8 +388,14 @@ its plan. Run 12 is the change's stage on the final's layout of release
      - The netlist copy that our run reads leaves out the ``spare_``
        instances by name, as it leaves out the scan outputs, so any other
        unread register still fails it.
-     - CI on the first landing with spares, and a planted unread register
-       that still fails
+     - The premise did not hold when tried. The placed base netlist with
+       spares is proved equivalent with the spares kept as well as left
+       out (27 s), and a register planted with nothing reading it
+       (tests/faults/unread_register.py) is not refused either: the
+       checker takes registers that no output shows as spares. The copy
+       still leaves the spares out as planned, with the scan inputs that
+       the bank spares fed tied low, but no unread register fails this
+       run, which is listed as open.
    * - EC-5
      - The faults of the floorplan and region checks read the placed
        database, and the scan shift check reads the stitch log for the
@@ -395,8 +407,10 @@ its plan. Run 12 is the change's stage on the final's layout of release
      - final_eco1 builds in a folder of its own, into which make first
        copies the final's placed database, stitch log and routed DEF, the
        last as the frozen check's start.
-     - ``make signoff REVISION=final_eco1`` from a fresh clone with every
-       fault passing, and a planted cell move that the frozen check fails
+     - ``make signoff REVISION=final_eco1`` from a fresh clone (run 15),
+       and a cell of the register bank moved by 0.96 um in a copy of
+       final_eco1's DEF, which the frozen check fails on base_layers
+       (run 12)
    * - SR-1
      - In function mode a codec spare flop has no clock, because its gate's
        GATE is tied low and ``scan_en`` is held at 0. Its output still feeds
@@ -413,8 +427,9 @@ its plan. Run 12 is the change's stage on the final's layout of release
        leaves out. A change that takes one joins it to a chain of its own
        clock in metal, which the trace of EC-2 covers. Bank spares stay in
        chain 7, since ``hclk`` clocks them in both modes.
-     - The sign-off's constrained check in function mode on both layouts
-       of release 1.2, with no unconstrained endpoint
+     - The sign-off's constrained check of the base in run 12 after the
+       fix (it listed 51 unconstrained scan inputs in each mode before),
+       and of every revision in runs 13 to 15
    * - SR-2
      - A new register's reset is joined to a net of its model's reset tree
        with fewer than eight loads. The reset of
@@ -429,8 +444,8 @@ its plan. Run 12 is the change's stage on the final's layout of release
      - The search stops at the port buffer's output and chooses only among
        nets driven by a cell of the tree. The change's report names the
        driver of each new register's reset.
-     - Run 12, reset drivers in the change's report, and the sign-off's
-       electrical check of final_eco1
+     - The sign-off's electrical check of final_eco1 (run 12 partial, run
+       15)
    * - SR-3
      - The antenna report names the input pin where the charge collects,
        but the stage joins the spare diode nearest the net's driver. There
@@ -441,8 +456,8 @@ its plan. Run 12 is the change's stage on the final's layout of release
      - medium
      - The diode is taken nearest the pin that the report names, and the
        stage fails if any antenna violation remains after its last round.
-     - Run 12, antenna report of the change's stage, and the sign-off's
-       antenna check of final_eco1
+     - The change's stage needed no diode in run 12; the sign-off's
+       antenna check of final_eco1 (run 12 partial, run 15)
    * - SR-4
      - A codec spare flop clocks only once its gate's GATE leaves the tie.
        The change's stage takes codec spare flops for codec registers but
@@ -453,12 +468,12 @@ its plan. Run 12 is the change's stage on the final's layout of release
        no spare is a delay cell.
      - medium
      - The stage joins GATE to the cluster's tie-high net when it takes a
-       codec spare flop, and its report gives fast-corner hold for every
-       path into a taken flop and fails below zero. final_eco1 takes bank
+       codec spare flop, reports setup and hold at the change's endpoints
+       in both modes at both corners and fails where either is below zero. final_eco1 takes bank
        flops only, which sit on the ``hclk`` tree at the level of the
        bank's registers.
-     - Not covered by final_eco1. A trial change of one codec register on
-       a copy of the final's 1.2 layout, with its hold report
+     - Not covered: final_eco1 takes bank flops only, and no trial change
+       of a codec register was made. Listed as open.
    * - SR-5
      - A net at eight loads to which a change adds two keeps nine, since
        the spare buffer takes only the change's two loads and becomes the
@@ -470,8 +485,9 @@ its plan. Run 12 is the change's stage on the final's layout of release
      - The buffer takes as many loads as leave the net at eight at most,
        old loads included, and the stage checks every touched net against
        eight after the buffers.
-     - Fanout of every touched net in the change's report, and the
-       sign-off's electrical check of final_eco1 (run 12)
+     - final_eco1's mapping took one fanout buffer, on
+       ``phase_address[0]`` (run 12), and the sign-off's electrical check
+       of final_eco1 (run 15)
    * - SR-6
      - The plan's figures differ from the flow's settings. At 30,000 um2 a
        cluster the south region's 60,263 um2, counted twice, give 4
@@ -485,8 +501,8 @@ its plan. Run 12 is the change's stage on the final's layout of release
      - low
      - The spare set table, the power table and the branch target are
        taken again from the settings.
-     - The placement stage's spare report by region in the release 1.2
-       runs, against the spare set table
+     - The spare report by region and kind (runs/run12_spares.rst),
+       against the spare set table
    * - SR-7
      - The limit of 0.22 ns assumes that slew at the slow corner is 1.53
        to 1.55 times the typical one, which holds where the cell drives.
@@ -496,10 +512,10 @@ its plan. Run 12 is the change's stage on the final's layout of release
        slow corner then passes our limit and reads about 0.16 ns at the
        typical corner, over the sign-off's 150 ps.
      - low
-     - The plan derives the limit with the lower ratio (0.150 x 1.30, about
-       0.19 ns) for register clock pins, or names the sign-off's typical
-       bound as the one that binds there and keeps 0.22 ns for the other
-       pins of the tree.
+     - The plan names the sign-off's 150 ps at the typical corner as the
+       bound that binds at the register clock pins, and keeps 0.22 ns at
+       the slow corner for every pin of the tree. Register pins sit on
+       short leaf nets, where the cell drives.
      - The sign-off's clock check at the typical corner and our clock slew
        check at every corner, on both layouts of release 1.2
 

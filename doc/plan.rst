@@ -717,7 +717,10 @@ their typical output slew at the same load, and a buffer's output slew
 hardly depends on its input slew (a buf_2 leaf gives 130 to 133 ps for
 inputs of 50 to 231 ps). So 150 ps at the typical corner is about 230 ps at
 the slow one, and we take 0.22 ns for every pin, gates, taps and trunk
-wires included. A limit in the constraints holds at every corner, so it
+wires included. Where a long wire rather than the cell sets the slew, the
+ratio is nearer 1.3, so the sign-off's 150 ps at the typical corner stays
+the bound that binds at the register clock pins, which sit on short leaf
+nets. A limit in the constraints holds at every corner, so it
 binds at the slow corner, and the tree is built to meet it there with the
 sign-off's parasitics.
 
@@ -905,36 +908,34 @@ where a late change is most likely, gets four clusters of its own on
 =====================================  ========  ========  =====  ======
 cells (sg13g2\_)                       standard  bank      total  um2
 =====================================  ========  ========  =====  ======
-sdfrbpq_1                              2         6         132    8,383
-slgcp_1 and its leaf buf_2             1 + 1               108    2,156
-xor2_1, xnor2_1                        1 each    4 each    140    2,032
-nand4_1, nor4_1                        1 each    2 each    124    1,350
-nand3_1, nor3_1                        1 each    2 each    124    1,125
-nand2_1, nor2_1                        2 each    3 each    240    1,742
-inv_1                                  3         4         178    969
-a21oi_1, o21ai_1, a22oi_1, mux2_1      1 each    1 each    232    2,736
+sdfrbpq_1                              2         6         126    8,002
+slgcp_1                                1                   51     1,573
+xor2_1, xnor2_1                        1 each    4, 5      138    2,003
+nand4_1, nor4_1                        1 each    2 each    118    1,285
+nand3_1, nor3_1                        1 each    2 each    118    1,071
+nand2_1, nor2_1                        2 each    3 each    228    1,655
+inv_1                                  3         4         169    920
+a21oi_1, o21ai_1, a22oi_1, mux2_1      1 each    1 each    220    2,596
 and2_1, or2_1                                    1 each    8      73
-buf_2, antennanp                       1, 1      1, 2      120    864
-tielo, tiehi                           6 + 1     11 + 1    426    3,092
-a cluster, and all clusters            394 um2   815 um2   1,832  24,521
+buf_2, antennanp                       1, 1      1, 2      114    820
+tielo, tiehi                           6 + 1     11 + 1    405    2,940
+a cluster, and all clusters            29 cells  54 cells  1,695  22,934
 =====================================  ========  ========  =====  ======
 
-The leaf buf_2 is the tree's usual buffer between a spare gate and its two
-flops. A tie cell drives at most eight pins (the floorplan's tie limit), so
-46 pins tied low and 2 tied high take seven tie cells in a standard
-cluster, and 84 and 6 take twelve in a bank cluster.
+A tie cell drives at most eight pins (the floorplan's tie limit). A
+standard cluster ties 48 pins low and 2 high, its flops' scan inputs among
+them, and a bank cluster 86 low and 6 high. The tree adds one leaf buf_2
+behind each spare gate, as for any small gate.
 
 A region gets one standard cluster for every 30,000 um2 of its placed cell
 area, rounded, and at least one, and the south region, which holds the
-control, twice as many. A standard cluster is thus 1.3% of the area that
-it serves. With the placed cell areas of release 1.1 (floorplan check)
-the distributor gets 1, each encoder 4, each decoder 5, the collector 2,
-the merge 11, the split 7 and the south region 6, in both revisions. With
-the four bank clusters that is 58 clusters, 1,832 cells and 24,521 um2, or
-1.45% of the final revision's 1,689,742 um2 of placed cells (1.47% of the
-base's 1,662,814 um2). The south region gains 4.3 points of density, to
-about 52.4%, and the others 0.7 to 1.0 points (the merge goes to about
-71.3%), all under the floorplan check's 75%.
+control, twice as many. A standard cluster is thus about 1.1% of the area
+that it serves. With the placed cell areas of release 1.2 the distributor
+gets 1, each encoder 4, each decoder 5, the collector 2, the merge 11, the
+split 6 and the south region 4, in both revisions. With the four bank
+clusters that is 55 clusters, 1,695 cells and 22,934 um2, 1.38% of the
+base's standard-cell area and 1.35% of the final's (run 12). Every region
+stays under the floorplan check's 75%.
 
 Placement, connection, flops and antennas
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -975,28 +976,27 @@ Placement, connection, flops and antennas
   that fails the antenna check gets the nearest one joined in metal.
 
 We estimate the spares' power from the kit's Liberty data at the typical
-corner, where the sign-off judges power, to be confirmed by the sign-off's
-power of both revisions with the share of the ``spare_`` instances listed.
+corner, where the sign-off judges power.
 
 ==========================================  =====  ==========
 item                                        count  uW
 ==========================================  =====  ==========
-leakage of every spare cell                 1,832  0.3
+leakage of every spare cell                 1,695  0.3
 ``hclk`` spare flops, 1.26 uW each          24     30
-their leaf buffers, six flops each          4      14
-closed spare gates' CLK pins, 3.5 uW each   54     189
-leaf buffers above those gates              54     32 to 242
-total                                              265 to 475
+their share of the ``hclk`` leaf buffers    4      14
+closed spare gates' CLK pins, 3.5 uW each   51     179
+leaf buffers above those gates              51     30 to 228
+total                                              253 to 451
 ==========================================  =====  ==========
 
 A bank spare flop with D constant takes 21.0 fJ a cycle and its 2.94 fF
 pin at 50 MHz. A closed gate takes 14.7 fJ a cycle at CLK and its 4.98 fF
 pin with about 20 um of wire at 134.4 MHz. A gate's leaf buffer is counted
-as an eighth of a buf_2, or a whole one. The spares thus leave 0.51 to
-0.72 mW of the 0.985 mW that the final revision had under 85 mW, before
-about 0.04 mW for the buffers behind the engine gates (Clock tree).
-Clocked directly, the 108 codec spare flops would take about 4.5 uW each
-with their leaf share, 0.49 mW in all.
+as an eighth of a buf_2, or a whole one. Clocked directly, the 102 codec
+spare flops would take about 4.5 uW each with their leaf share, 0.46 mW in
+all. In the sign-off's power of the base with spares (run 12) the
+``spare_`` instances take 0.146 mW, the leaf buffers being counted with
+the tree.
 
 Checks
 ~~~~~~
@@ -1054,13 +1054,32 @@ south region are a further reserve.
 The change's stage runs on the final's routed database of release 1.2 in
 its own build folder (build/luquillo_fbc_final_eco1), into which make
 first copies the final's placed database, stitch log and routed DEF (the
-frozen check's start). It synthesizes the delta from existing registers by
-name, ports and the old drivers of the changed output ports, maps it onto
-the nearest free spares of each kind and clock, moves spare pins from the
-tie nets to the delta's nets (with a spare buffer on a net that would reach
-nine loads), and routes only the touched nets again before the antenna
-check. Its RTL is a patch on a copy of the final source, and final_eco1
-has its own sign-off configuration with the same limits and a frozen table.
+frozen check's start). It works as follows:
+
+* The delta is synthesized, and its inputs are bound to existing
+  registers by name, ports (after their port buffers) and the old drivers
+  of the changed output ports (eco/final_eco1.tcl).
+* Each cell is mapped on the nearest free spare of its kind to the cells
+  that drive it. Each new register takes the nearest spare flop whose
+  clock traces to the port of its model register's clock, and a leaf of
+  that register's reset tree with room under the fanout limit. A codec
+  spare flop also gets its gate's enable moved to the cluster's tie-high
+  net.
+* Spare pins move from the tie nets to the delta's nets. A net that the
+  change would take past eight loads hands loads to a spare buffer until
+  it is back at eight.
+* The touched nets lose their wires and are routed again, the others keep
+  theirs. A net that then fails the antenna check takes the spare diode
+  nearest the pin that the check names and is routed again, in up to
+  three rounds.
+* The stage fails if an antenna violation remains, or if setup or hold at
+  the change's endpoints is negative in either mode at either corner.
+
+No cell is added, moved or resized, which the sign-off's frozen check
+holds against the copied start (base layers, pins, pin order and outline).
+The change's RTL is a patch on a copy of the final source
+(eco/final_eco1.patch), and final_eco1 has its own sign-off configuration
+with the same limits.
 
 .. list-table::
    :header-rows: 1

@@ -367,6 +367,7 @@ dict for {name entry} $flops {
     puts $report [format "  register %-14s on %s, clock %s, beside %s" $name [plain_name $flop] $clock [plain_name $model]]
 }
 puts $report "nets routed again: [dict size $touched]"
+set change_misses {}
 set endpoints [concat [lmap {name entry} $flops { get_pins "[[lindex $entry 0] getName]/D" }] \
     [lmap {output destination} $change_outputs { if {[lindex $destination 0] eq "port"} { get_ports [lindex $destination 1] } else continue }]]
 foreach sdc [list $func_sdc $shift_sdc] mode {func shift} {
@@ -379,6 +380,7 @@ foreach sdc [list $func_sdc $shift_sdc] mode {func shift} {
         set new_hold [tcl::mathfunc::min {*}[lmap pin $endpoints { get_property $pin slack_min }]]
         puts $report [format "%-5s %-5s setup wns %7.3f, hold wns %7.3f ns; the change's endpoints: setup %7.3f, hold %7.3f ns" \
             $mode $corner $setup $hold $new_setup $new_hold]
+        if {min($new_setup, $new_hold) < 0} { lappend change_misses "$mode $corner" }
     }
 }
 delete_clock [all_clocks]
@@ -388,3 +390,4 @@ close $report
 puts [exec cat $reports/change.rpt]
 report_checks -path_delay max -to $endpoints -group_path_count 10 -digits 3 > $reports/change_setup.rpt
 report_checks -path_delay min -to $endpoints -group_path_count 10 -digits 3 > $reports/change_hold.rpt
+if {[llength $change_misses]} { error "the change's endpoints miss setup or hold in [join $change_misses {, }]" }
