@@ -287,10 +287,21 @@ for {set chain 0} {$chain < 8} {incr chain} {
     }
     note [format "chain %d on %-9s %5d flops" $chain $clock $length]
 }
+# Spare flops behind a closed spare gate stay out of the chains with their
+# scan input on a tie cell of their cluster.
 set loose 0
+set spares 0
 foreach inst [$block getInsts] {
-    if {[$inst getMaster] in $scan_masters && ![dict exists $chained $inst]} { incr loose }
+    if {[$inst getMaster] ni $scan_masters || [dict exists $chained $inst]} continue
+    set scan_input [[$inst findITerm SCD] getNet]
+    set tie [expr {$scan_input eq "NULL" ? "NULL" : [$scan_input getFirstOutput]}]
+    if {[string match spare_* [$inst getName]] && $tie ne "NULL" && [[[$tie getInst] getMaster] getName] eq "sg13g2_tielo"} {
+        incr spares
+    } else {
+        incr loose
+    }
 }
+note "spare flops outside the chains, scan input tied low: $spares"
 if {$loose} { miss "$loose scan flops are in no chain" }
 
 note "$misses misses"
