@@ -5,7 +5,9 @@ Luquillo-FBC is delivered to the chip as one flat hard block in IHP SG13G2,
 in two revisions. The base revision is signed off and delivered first. The
 final revision adds a fourth prediction candidate and is built in the base
 outline with every pin in the same place, so the chip floorplan does not
-change between them. These notes give what the chip needs to place, power,
+change between them. From release 1.2 both carry spare cells, and the
+final revision has a first late change, final_eco1, made on its spares in
+metal only (Late change final_eco1 below). These notes give what the chip needs to place, power,
 clock, reset and test the block. What is seen at the pins is specified in
 the Luquillo-FBC interface.
 
@@ -256,6 +258,37 @@ and, inside the block, in the clock tree and the paths behind the ports,
 so the chip takes each revision's own timing model. Both revisions pad
 their clock branches to one set arrival, so that the frame-memory
 controller's clock match holds for either.
+
+Late change final_eco1
+~~~~~~~~~~~~~~~~~~~~~~
+
+final_eco1 is the final revision's routed layout of release 1.2 with the
+DROP_EVENT interrupt and ID 0x46424332 (interface, Registers) wired on its
+spare cells in metal only. Every cell, its place and orientation, the fill
+and every pin are those of the final revision of release 1.2, which the
+sign-off's frozen check holds, so a chip that has taped out the final's
+base layers takes final_eco1 as a new set of metal and via masks.
+
+=============================  =============================================
+view                           final_eco1 against the final revision
+=============================  =============================================
+``.gds``                       the same cells and fill, metal and vias
+                               differ on the nets that the change touched
+``.lef``, ``_pins.csv``        equal (``make check-handoff`` checks them
+                               against the final's set)
+``.v``                         48 spare cells and 3 spare flops joined to
+                               the register bank, the rest equal
+``_CORNER.spef``               re-extracted; wires differ on the touched
+                               nets and their neighbours
+``_CORNER.lib``, ``_*.sdc``    rewritten; ``hrdata[0]``, ``hrdata[1]``,
+                               ``hrdata[3]`` and ``irq`` take the change's
+                               last gate in front of their port buffers
+=============================  =============================================
+
+The chip takes final_eco1's own timing model and SPEF, as for any revision.
+The clock tree is the final's, so the frame-memory controller's clock
+match does not change (Clock arrival). Software reads ID to tell the
+revisions apart.
 
 Clock arrival
 ~~~~~~~~~~~~~
