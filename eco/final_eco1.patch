@@ -1,16 +1,3 @@
-diff -ruN a/design.json b/design.json
---- a/design.json
-+++ b/design.json
-@@ -89,7 +89,8 @@
-       "+test=reads_in_flight",
-       "+test=ahb",
-       "+test=recovery",
--      "+test=lines1"
-+      "+test=lines1",
-+      "+test=drop_event"
-     ]
-   },
-   "spec": "doc/plan.rst",
 diff -ruN a/model/fbc_model.py b/model/fbc_model.py
 --- a/model/fbc_model.py
 +++ b/model/fbc_model.py
@@ -563,29 +550,14 @@ diff -ruN a/tb/luquillo_fbc_tb.sv b/tb/luquillo_fbc_tb.sv
    // RUN
    bit run_started = 0;
    bit run_finished = 0;
-@@ -1051,7 +1286,7 @@
-     int seed;
-     string names [$];
-     names = '{"workload", "stalls", "burst", "noise", "steps", "frames", "overtake", "resets", "reads_in_flight", "ahb",
--              "recovery", "lines1", "long_frame"};
-+              "recovery", "lines1", "long_frame", "drop_event"};
-     if (!$value$plusargs("test=%s", name)) name = "workload";
-     test_name = name;
-     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
-@@ -1178,5 +1413,13 @@
+@@ -1151,6 +1386,7 @@
+     wait (run_started);
+     if (test_name == "ahb") begin
+       test_ahb();
++      test_drop_event();
        run_finished = 1;
      end
    end
-+
-+  initial begin
-+    wait (run_started);
-+    if (test_name == "drop_event") begin
-+      test_drop_event();
-+      run_finished = 1;
-+    end
-+  end
- 
- endmodule
 diff -ruN a/tests/proofs/drop_event.sby b/tests/proofs/drop_event.sby
 --- a/tests/proofs/drop_event.sby
 +++ b/tests/proofs/drop_event.sby

@@ -43,38 +43,32 @@ proc misses {} {
     read_sdc $::func_sdc
     return $found
 }
+
 # CLOCK SLEW
-# A clock net whose pins pass the aim on the extracted wires at the slow
-# corner gets its driver one size larger. The sign-off's maximum RC reads
-# these slews about a tenth higher, against the constraints' 0.22 ns.
-proc slow_clock_drivers {} {
+# Clock nets whose pins pass the aim on the extracted wires at the slow
+# corner are reported. The sign-off's maximum RC reads these slews about a
+# tenth higher, against the constraints' 0.22 ns. Their drivers are sized
+# at the tree stage: upsized here, on the routed layout, they left a net
+# elsewhere partly routed with no router marker (run 12).
+proc slow_clock_nets {} {
     set found {}
     foreach clock [all_clocks] {
         foreach net [sta::find_clk_nets $clock] {
-            set driver [$net getFirstOutput]
-            if {$driver eq "NULL"} continue
-            set inst [$driver getInst]
-            if {![dict exists $::clock_upsizes [[$inst getMaster] getName]]} continue
-            # A buffer behind a clock gate keeps its size: a larger input
-            # slowed the gate's own edge to over 0.5 ns.
-            set feed [[[$inst findITerm A] getNet] getFirstOutput]
-            if {$feed ne "NULL" && [[[$feed getInst] getMaster] getName] eq $::clock_gate_cell} continue
             set worst 0.0
             foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
                 set worst [expr {max($worst, [get_property $pin slew_max])}]
             }
-            if {$worst > $::clock_slew_eco} { dict set found [$inst getName] $worst }
+            if {$worst > $::clock_slew_eco} { dict set found [$net getName] $worst }
         }
     }
     return $found
 }
-set upsizes [slow_clock_drivers]
 
 detailed_route -check_only -output_drc $reports/eco_drc_before.rpt
 set markers [detailed_route_num_drvs]
 set before [misses]
 set timing_misses [llength $before]
-if {[dict size $upsizes]} { lappend before "[dict size $upsizes] clock drivers over [format %.2f $clock_slew_eco] ns of slew" }
+
 puts "misses before the ECO: [expr {[llength $before] ? [join $before {; }] : {none}}], router markers $markers"
 
 if {[llength $before] || $markers} {
@@ -84,26 +78,12 @@ if {[llength $before] || $markers} {
     # the wires are extracted now, and every net that changed is routed again
     # from what is left of its wires.
     remove_fillers
-    set locked [lmap inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $upsizes [$inst getName]]} { $inst getName } else continue
-    }]
+    set locked [lmap inst [$block getInsts] { if {[$inst getPlacementStatus] eq "PLACED"} { $inst getName } else continue }]
     foreach name $locked { [$block findInst $name] setPlacementStatus LOCKED }
     global_route -start_incremental
-    dict for {name slew} $upsizes {
-        set inst [$block findInst $name]
-        set master [$inst getMaster]
-        $inst setDoNotTouch 0
-        $inst swapMaster [[ord::get_db] findMaster [dict get $clock_upsizes [$master getName]]]
-        $inst setDoNotTouch 1
-        puts [format "clock driver %s %.3f ns: %s to %s" $name $slew [$master getName] [[$inst getMaster] getName]]
-    }
-    if {[dict size $upsizes]} {
-        set timing_misses [llength [misses]]
-        puts "timing misses with the larger clock drivers: $timing_misses"
-    }
 
-    # Timing is repaired only where it missed before. A repair of hold with
-    # nothing missing still pads every narrow endpoint, about 1,000 buffers.
+    # Timing is repaired only where it missed. A repair of hold with nothing
+    # missing still pads every narrow endpoint, about 1,000 buffers.
     if {$timing_misses} {
         # Hold cells on paths that now miss setup were placed for an earlier
         # state of the logic. They are taken out and hold is repaired again after
@@ -153,11 +133,11 @@ extract_parasitics -ext_model_file $rcx_rules
 write_spef $results/6_final.spef
 read_spef $results/6_final.spef
 set after [misses]
-set upsizes_after [slow_clock_drivers]
-if {[dict size $upsizes_after]} { lappend after "[dict size $upsizes_after] clock drivers over [format %.2f $clock_slew_eco] ns of slew" }
+set slow_after [slow_clock_nets]
 set report [open $reports/eco.rpt w]
 puts $report "misses before: [expr {[llength $before] ? [join $before {; }] : {none}}]"
 puts $report "misses after: [expr {[llength $after] ? [join $after {; }] : {none}}]"
 puts $report "router markers $markers, antenna violations [check_antennas]"
+puts $report "clock nets over [format %.2f $clock_slew_eco] ns of slew at slow: [join [lmap {name slew} $slow_after { format "%s %.3f" $name $slew }] {, }]"
 close $report
 puts [exec cat $reports/eco.rpt]
