@@ -137,6 +137,10 @@ set clock_gate_root_buffer sg13g2_buf_16  ;# behind that buffer, the root of the
 # slews there. Those gates are open in under 1% of the cycles, so the larger
 # buffers cost little; on the running trees the same aim took 1.6 mW more.
 set clock_slew_aim 0.18
+# Estimated slow-corner slew at which the tree stage grows a clock driver.
+# The hclk root's routed slew came out 0.05 ns over its estimate.
+set clock_slew_tree {codec_clk 0.17 hclk 0.14}
+set clock_upsizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 set clock_pad_buffer sg13g2_buf_2
 set clock_cluster_size 8              ;# the kit's fanout limit holds on clock nets too
 set clock_trunk_layers Metal4-Metal5
@@ -159,10 +163,6 @@ set setup_margin 0.3
 set hold_margin 0.1                   ;# the SRAM inputs need it at the slow corner
 set eco_hold_margin 0.05
 set eco_setup_margin 0.1
-# Estimated slow-corner slew at which the tree stage grows a clock driver.
-# The hclk root's routed slew came out 0.05 ns over its estimate.
-set clock_slew_tree {codec_clk 0.17 hclk 0.14}
-set clock_upsizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 set clock_slew_eco 0.19                 ;# extracted slow-corner slew reported after routing
 set hold_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set hold_buffers {sg13g2_buf_1 sg13g2_buf_2}  ;# what hold repair also takes
