@@ -92,6 +92,16 @@ Steps
   the storage trees' aim.
 * 12j. The final revision's mean codec_clk arrival came 0.067 ns after the
   base's from a target 0.035 ns higher. Its target is now 2.35 ns.
+* 12k. A first whole sign-off of the final revision from a clean clone
+  failed parasitics on one net, a tie net of a spare cluster in encoder 2
+  that the ECO stage's incremental route had left partly routed, with no
+  router marker, after it upsized three clock taps elsewhere. The floorplan
+  check had meanwhile failed CI on the 102 codec spare flops outside the
+  chains, and the final's sign-off was stopped for lack of memory with
+  three run side by side. The tree stage now sizes the clock drivers on
+  the placement estimate (0.17 ns at slow, 0.14 ns for hclk), the ECO stage
+  only reports clock nets over 0.19 ns, and the floorplan check counts
+  spare flops with a tied scan input apart.
 
 ===========  ==============  =====================  ==========  ====================================
 step         setup / hold    clock pins over        insertion   note
@@ -101,8 +111,10 @@ step         setup / hold    clock pins over        insertion   note
 12c          +0.468/+0.170   739                    2.674       buf_4 behind the storage gates
 12f          +0.465/+0.186   0                      2.589       trunks, south halves
 12h          +0.465/+0.186   5 at 0.42 to 0.57 ns   2.967       storage drive buffers upsized
-12j, base    +0.468/+0.080   0 (worst 0.181 ns)     2.579       1 driver upsized
-12j, final   +0.520/+0.082   0 (worst 0.187 ns)     2.631       3 drivers upsized
+12j, base    +0.468/+0.080   0 (worst 0.181 ns)     2.579       1 driver upsized after routing
+12j, final   +0.520/+0.082   0 (worst 0.187 ns)     2.631       3 drivers upsized after routing
+12k, base    +0.451/+0.083   0 (worst 0.173 ns)     2.603       6 drivers sized at the tree stage
+12k, final   +0.536/+0.082   0 (worst 0.188 ns)     2.637       7 drivers sized at the tree stage
 ===========  ==============  =====================  ==========  ====================================
 
 Spare cells
@@ -131,7 +143,7 @@ tiehi 55.
 The mapping step of final_eco1
 ------------------------------
 
-The change's stage ran on the final's routed layout of step 12j, before
+The change's stage ran on the final's routed layout of step 12k, before
 the whole sign-off, in 17 s. The delta synthesized to 48 cells, and every
 one went on a spare of its kind, the three registers on bank flops on
 ``hclk``. Each cell took the nearest free spare to the cells that drive
@@ -161,9 +173,9 @@ sdfrbpq_1    3     spare_bank_2_flop_4 (IRQ_STATUS bit 3),
 
 ``phase_address[0]`` would have reached nine loads, so a spare buf_2 of a
 south cluster took the change's three. No antenna rule failed, so no spare diode
-was taken. 145 nets were routed again with no router marker. On the
+was taken. 145 nets were routed again with no router marker (144 in step 12k). On the
 change's endpoints (the three new registers and the four ports) the worst
-setup is +2.121 ns at slow and the worst hold +0.204 ns, in both modes. A
+setup is +2.149 ns at slow and the worst hold +0.204 ns, in both modes. A
 partial sign-off of final_eco1 on the layout of step 12c (the same
 mapping without the fanout buffer) passed frozen (base layers, pins, pin
 order and outline against the copied start), equiv against the
