@@ -345,8 +345,7 @@ sign-off of the base, the final revision and final_eco1.
        NOR gates (specification, Spare cells and late changes).
      - Run 12, mapping step on the final's 1.2 layout: all 48 cells on
        spares of their kind and the 3 registers on bank flops on ``hclk``,
-       one spare buffer for fanout and no diode, counts by kind in
-       runs/run12_spares.rst
+       no diode, counts by kind in runs/run12_spares.rst
    * - EC-2
      - A codec spare flop joined to ``hclk`` puts an ``hclk`` register in a
        codec chain. The shift constraints cut hold between the clocks, the
@@ -486,8 +485,9 @@ sign-off of the base, the final revision and final_eco1.
        old loads included, and the stage checks every touched net against
        eight after the buffers.
      - final_eco1's mapping took one fanout buffer, on
-       ``phase_address[0]`` (run 12), and the sign-off's electrical check
-       of final_eco1 (run 15)
+       ``phase_address[0]``, on the layout of step 12j and none on that of
+       12k (run 12), and the sign-off's electrical check of final_eco1
+       (run 15)
    * - SR-6
      - The plan's figures differ from the flow's settings. At 30,000 um2 a
        cluster the south region's 60,263 um2, counted twice, give 4

@@ -165,22 +165,21 @@ nand3_1      2
 and2_1       2
 nor2_1       1
 mux2_1       1
-buf_2        1     fanout buffer on ``phase_address[0]``
 sdfrbpq_1    3     spare_bank_2_flop_4 (IRQ_STATUS bit 3),
                    spare_bank_2_flop_0 (IRQ_ENABLE bit 3),
                    spare_bank_1_flop_3 (the drop compare)
 ===========  ====  ==============================================
 
-``phase_address[0]`` would have reached nine loads, so a spare buf_2 of a
-south cluster took the change's three. No antenna rule failed, so no spare diode
-was taken. 145 nets were routed again with no router marker (144 in step 12k). On the
+No antenna rule failed and no net passed eight loads, so no spare diode or
+buffer was taken; on the layout of step 12j ``phase_address[0]`` would
+have reached nine loads, and a spare buf_2 of a south cluster took the
+change's three. 144 nets were routed again with no router marker. On the
 change's endpoints (the three new registers and the four ports) the worst
 setup is +2.149 ns at slow and the worst hold +0.204 ns, in both modes. A
-partial sign-off of final_eco1 on the layout of step 12c (the same
-mapping without the fanout buffer) passed frozen (base layers, pins, pin
-order and outline against the copied start), equiv against the
-resynthesized RTL, rtl, crossings (the drop compare taken as qualified by
-the load), structure, electrical, slack and antenna.
+partial sign-off of final_eco1 on the layout of step 12c passed frozen
+(base layers, pins, pin order and outline against the copied start),
+equiv against the resynthesized RTL, rtl, crossings (the drop compare
+taken as qualified by the load), structure, electrical, slack and antenna.
 
 Two probes:
 
