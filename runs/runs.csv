@@ -27,4 +27,4 @@ run,netlist_cells,stage_reached,wns_ns,tns_ns,hold_ns,overflow_tracks,router_mar
 11r2,57052,gds,0.409,0.000,0.063,0,0,1689742,sign-off release run,SIGNOFF PASS (32 checks) at aaba021: release 1.1 of the final revision; 84.0 mW
 12,54320,gds,0.451,0.000,0.083,0,0,1666142,flow extraction,"1,695 spare cells (1.38%); every clock pin at most 0.173 ns at slow; insertion 2.603 ns in the flow; shift and the south strip's free rows fixed"
 12f,57064,gds,0.536,0.000,0.082,0,0,1697571,flow extraction,"final with spares; clock pins at most 0.188 ns; mean codec_clk 0.016 ns after the base's"
-12e,56853,gds,0.541,0.000,0.082,0,0,1697571,flow extraction,"final_eco1 on the final's layout: 48 cells and 3 hclk flops on spares, 1 fanout buffer, 144 nets routed again; change's endpoints +2.149 / +0.204 ns"
+12e,56853,gds,0.541,0.000,0.082,0,0,1697571,flow extraction,"final_eco1 on the final's layout: 48 cells and 3 hclk flops on spares, no fanout buffer or diode, 144 nets routed again; change's endpoints +2.149 / +0.204 ns"
