@@ -70,23 +70,26 @@ $(BASE_DEF):
 endif
 
 # The other revisions' hand-off checks read the base's hand-off set, which
-# sign-off builds first where it is missing. The checks themselves build
-# nothing.
+# sign-off builds first where it is missing or older than the base's routed
+# layout. The checks themselves build nothing.
 ifneq ($(REVISION),base)
 BASE_HANDOFF := $(addprefix $(HANDOFF_BASE)/$(TOP),.v .lef _pins.csv \
     $(foreach corner,$(HANDOFF_CORNERS),_$(corner).spef _func_$(corner).sdc))
-$(BASE_HANDOFF) &: | $(BASE_DEF)
+$(BASE_HANDOFF) &: $(BASE_BUILD)/6_final.odb
 	$(MAKE) REVISION=base BUILD=$(BASE_BUILD) handoff
+
+$(BASE_BUILD)/6_final.odb:
+	$(MAKE) REVISION=base route
 
 signoff: $(BASE_HANDOFF)
 endif
 
 # A late change's abstract and pins are held to those of the revision it
-# changes, whose hand-off set sign-off builds first where it is missing.
+# changes, whose hand-off set sign-off brings up to date first.
 ifeq ($(REVISION),final_eco1)
 HANDOFF_MATCH := $(FINAL_BUILD)/handoff
 FINAL_HANDOFF := $(addprefix $(HANDOFF_MATCH)/$(TOP),.lef _pins.csv)
-$(FINAL_HANDOFF) &:
+$(FINAL_HANDOFF) &: $(FINAL_BUILD)/6_final.odb
 	$(MAKE) REVISION=final handoff
 
 signoff: $(FINAL_HANDOFF)
