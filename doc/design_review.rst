@@ -376,8 +376,10 @@ sign-off of the base, the final revision and final_eco1.
        low and whose test enable is ``scan_en``, so they shift in test and
        are not clocked in function. The bank spares stay on the ``hclk``
        tree. The plan estimates all spares at 0.27 to 0.48 mW.
-     - Sign-off power of both revisions of release 1.2, with the share of
-       the ``spare_`` instances listed
+     - Sign-off power of the base in run 13: the ``spare_`` instances take
+       0.146 mW of 84.55 mW. The final revision drew 86.33 mW in run 14,
+       over 85 mW, not from the spares but from buf_4 leaves in the engine
+       trees, which stays open (runs/run13_signoff.rst)
    * - EC-4
      - Our equivalence run refuses registers that nothing reads. A spare
        flop with its data tied and its output open fails it on the placed
@@ -406,10 +408,10 @@ sign-off of the base, the final revision and final_eco1.
      - final_eco1 builds in a folder of its own, into which make first
        copies the final's placed database, stitch log and routed DEF, the
        last as the frozen check's start.
-     - ``make signoff REVISION=final_eco1`` from a fresh clone (run 15),
-       and a cell of the register bank moved by 0.96 um in a copy of
+     - A cell of the register bank moved by 0.96 um in a copy of
        final_eco1's DEF, which the frozen check fails on base_layers
-       (run 12)
+       (run 12). ``make signoff REVISION=final_eco1`` from a fresh clone
+       (run 15) did not finish and stays open
    * - SR-1
      - In function mode a codec spare flop has no clock, because its gate's
        GATE is tied low and ``scan_en`` is held at 0. Its output still feeds

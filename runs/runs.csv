@@ -28,3 +28,5 @@ run,netlist_cells,stage_reached,wns_ns,tns_ns,hold_ns,overflow_tracks,router_mar
 12,54320,gds,0.451,0.000,0.083,0,0,1666142,flow extraction,"1,695 spare cells (1.38%); every clock pin at most 0.173 ns at slow; insertion 2.603 ns in the flow; shift and the south strip's free rows fixed"
 12f,57064,gds,0.536,0.000,0.082,0,0,1697571,flow extraction,"final with spares; clock pins at most 0.188 ns; mean codec_clk 0.016 ns after the base's"
 12e,56853,gds,0.541,0.000,0.082,0,0,1697571,flow extraction,"final_eco1 on the final's layout: 48 cells and 3 hclk flops on spares, no fanout buffer or diode, 144 nets routed again; change's endpoints +2.149 / +0.204 ns"
+13,54308,gds,0.317,0.000,0.063,0,0,1673394,sign-off whole run,"SIGNOFF PASS (30 checks) at 2220c35, base with spares; 84.55 mW; insertion 2.681 ns and every clock pin at most 0.185 ns at slow on the sign-off's parasitics"
+14,57052,gds,0.505,0.000,0.063,0,0,1703940,sign-off whole run,"SIGNOFF FAIL at 2220c35, final with spares: power 86.33 mW over 85; one tie net's parasitics split by the sign-off's extraction; faults 17/17"
