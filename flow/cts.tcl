@@ -348,9 +348,11 @@ puts "clock gates with a buffer of their own: $gate_buffers, gates with a tree b
 # are the deepest and widest of the tree, their gates are open in under 1%
 # of the cycles, and with buf_2 leaves their last registers reached 3.02 ns.
 set storage_nets [lmap gate $gates {
+    if {[is_engine_gate $gate] || [load_kind $gate] ne "storage"} continue
     set net [[$gate findITerm GCLK] getNet]
-    set drive [[[lindex [loads $net] 0] getInst] findITerm X]
-    if {$drive eq "NULL" || [load_kind $gate] ne "storage"} continue
+    set drive [[lindex [loads $net] 0] getInst]
+    if {![string match clock_drive_* [$drive getName]]} continue
+    set drive [$drive findITerm X]
     set root [[[lindex [loads [$drive getNet]] 0] getInst] findITerm X]
     if {$root ne "NULL" && [[$root getNet] getName] in $tree_nets} { [$root getNet] getName } else continue
 }]
