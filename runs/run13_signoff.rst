@@ -38,9 +38,13 @@ figures of this run.
 Power is 84.55 mW against 83.14 mW in release 1.1. The spare cells take
 0.146 mW and the clock tree 19.34 mW against 18.05 mW. The partial
 sign-off of step 12g read 83.65 mW; between the two the leaves of the
-engines' register trees went from buf_2 to buf_4 (281 buf_2 and 425 buf_4
-against 720 and 70), which the tree builder chose and the cause of which is
-not yet found.
+engines' trees went from buf_2 to buf_4 (281 buf_2 and 425 buf_4 against
+720 and 70). The cause was found after the run: since step 12h the tree
+stage found the storage trees by following each gate's first load twice,
+and from an engine gate that walk reached the engine's own taps, so the
+engines' trees were built as storage trees, with buf_4 leaves and the
+0.18 ns aim. With that fixed (commit f8f1fec) the base's tree stage builds
+700 buf_2 and 37 buf_4 leaves again.
 
 Final revision, run 14
 ----------------------
@@ -50,7 +54,7 @@ failed:
 
 * goals: power 86.33 mW against 85 mW. The engines take 1.2 mW more than
   in the base, as in release 1.1 (0.87 mW), and the tree carries the same
-  buf_4 leaves as the base. 1.33 mW must be recovered.
+  buf_4 leaves as the base, the fault fixed after the run.
 * parasitics: ``1 of 73671 loaded nets have no or partial parasitics
   (unrouted or open?): spare_enc2_3_tielo3_net``, a tie net of a spare
   cluster in encoder 2. The sign-off's routing check and LVS find the net
