@@ -81,4 +81,13 @@ and its mean codec_clk arrival 0.019 ns after the base's at the slow
 corner. The partial sign-off of run 12 passed frozen, equiv, rtl,
 crossings, structure, electrical, slack and antenna.
 
+After the tree-stage fix a partial sign-off of the final revision (power,
+slack, electrical, parasitics, clocks) read 85.92 mW, still 0.92 mW over
+the goal, with setup +0.512 ns and hold +0.066 ns, and the same tie net
+split in parasitics. Against release 1.1's final (84.01 mW) the clock tree
+takes 2.03 mW more: the tree builder sizes the trees below the taps with
+more buf_8 under the new 0.22 ns limit (478 against 353 in the base of
+1.1), which a looser aim for the builder (0.3 ns) hardly changes. The
+spares take 0.147 mW.
+
 Not run: the release runs (``--release``) of the three revisions.
