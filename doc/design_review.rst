@@ -377,9 +377,10 @@ sign-off of the base, the final revision and final_eco1.
        are not clocked in function. The bank spares stay on the ``hclk``
        tree. The plan estimates all spares at 0.27 to 0.48 mW.
      - Sign-off power of the base in run 13: the ``spare_`` instances take
-       0.146 mW of 84.55 mW. The final revision drew 86.33 mW in run 14,
-       over 85 mW, not from the spares but from buf_4 leaves in the engine
-       trees, which stays open (runs/run13_signoff.rst)
+       0.146 mW of 84.55 mW. The final revision drew 86.33 mW in run 14
+       and 85.92 mW after a fix of the tree stage, over 85 mW, not from the
+       spares but from the clock tree under the new slew limit, which stays
+       open (runs/run13_signoff.rst)
    * - EC-4
      - Our equivalence run refuses registers that nothing reads. A spare
        flop with its data tied and its output open fails it on the placed
