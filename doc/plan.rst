@@ -682,8 +682,8 @@ four to eight registers, because the gate's own output would leave them
 about 280 ps of slew at the typical corner against the 150 ps limit.
 
 Every branch is padded to a set mean arrival at the slow corner, as the
-tree stage estimates it: 2.37 ns in the base and 2.405 ns in the final
-revision, whose routed tree comes out earlier from the same target. In
+tree stage estimates it: 2.37 ns in the base and 2.35 ns in the final
+revision, whose routed tree comes out later from the same target. In
 release 1.1 the target was 2.45 ns, and the sign-off's parasitics put the
 latest register of the base 0.545 ns after it, at 2.995 ns, against the
 3.0 ns limit. The flow's extraction read 2.80 ns, because the platform's
@@ -749,6 +749,25 @@ the north taps, so each spine is now a chain of three buf_16, one at the
 foot of each level, each driving its level and the next. ``make signoff``
 reads the slew at every pin of both trees at each corner and mode with the
 sign-off's parasitics and fails where one is over the limit.
+
+Once the tree builder has built the trees below the taps, the tree stage
+takes each driver that the builder or the fanout split placed one size
+smaller (buf_8 to buf_4, buf_4 to buf_2) wherever every pin of its net
+stays within 0.15 ns at the slow corner on the placement estimate (0.12 ns
+on ``hclk``), leaves first, in up to three rounds. The builder picks a
+buf_8 for many nets that a smaller buffer drives within the limit: in the
+final revision's first layout with spares, 246 leaf and 219 inner buf_8
+left a median of 0.05 ns of slew at their pins with the sign-off's
+parasitics and drew 7.6 mW. A buffer's internal power and input load
+follow its size, while its net's own switching power does not, so the
+smaller buffer saves most of its own power. The storage trees, open in
+under 1% of the cycles, keep their sizes, so that their deep branches do
+not lose time. The padding that follows evens the branches out again, and
+the upsizing step after it still takes any net over the tree's aim back up.
+In run 16 the step took 924 drivers of the final revision one size smaller
+(496 buf_8, 428 buf_4), and the tree's share of the workload's power fell
+from 20.09 to 16.41 mW. Every clock pin stayed within 0.200 ns at the slow
+corner with the sign-off's parasitics.
 
 Power
 -----
@@ -918,13 +937,22 @@ inv_1                                  3         4         169    920
 a21oi_1, o21ai_1, a22oi_1, mux2_1      1 each    1 each    220    2,596
 and2_1, or2_1                                    1 each    8      73
 buf_2, antennanp                       1, 1      1, 2      114    820
-tielo, tiehi                           6 + 1     11 + 1    405    2,940
-a cluster, and all clusters            29 cells  54 cells  1,695  22,934
+tielo, tiehi                           21 + 1    40 + 1    1,286  9,334
+a cluster, and all clusters            44 cells  83 cells  2,576  29,328
 =====================================  ========  ========  =====  ======
 
-A tie cell drives at most eight pins (the floorplan's tie limit). A
-standard cluster ties 48 pins low and 2 high, its flops' scan inputs among
-them, and a bank cluster 86 low and 6 high. The tree adds one leaf buf_2
+Each spare's low inputs get a tie-low cell of their own, so that a tie net
+joins the pins of one cell, and a change that takes the spare frees that
+whole net and touches no other spare's tie. A cluster's RESET_B pins share
+one tie-high. A standard cluster thus ties 48 pins low through 21 tie
+cells and 2 high, its flops' scan inputs among them, and a bank cluster 86
+low through 40 tie cells and 6 high. Release 1.2 first shared a tie-low
+among up to eight pins of several cells. Such a route crossed itself on
+Metal2 at a via, and the sign-off's extraction dropped one segment of a tie
+net there and left the tie cell apart from its loads, once in the final
+revision and once in a trial of the base. The same route with two of its
+DEF statements in the other order extracted whole, and the routing check
+and LVS found the net connected (run 16). The tree adds one leaf buf_2
 behind each spare gate, as for any small gate.
 
 A region gets one standard cluster for every 30,000 um2 of its placed cell
@@ -933,8 +961,8 @@ control, twice as many. A standard cluster is thus about 1.1% of the area
 that it serves. With the placed cell areas of release 1.2 the distributor
 gets 1, each encoder 4, each decoder 5, the collector 2, the merge 11, the
 split 6 and the south region 4, in both revisions. With the four bank
-clusters that is 55 clusters, 1,695 cells and 22,934 um2, 1.38% of the
-base's standard-cell area and 1.35% of the final's (run 12). Every region
+clusters that is 55 clusters, 2,576 cells and 29,328 um2, about 1.7% of
+either revision's standard-cell area (run 16). Every region
 stays under the floorplan check's 75%.
 
 Placement, connection, flops and antennas
@@ -981,7 +1009,7 @@ corner, where the sign-off judges power.
 ==========================================  =====  ==========
 item                                        count  uW
 ==========================================  =====  ==========
-leakage of every spare cell                 1,695  0.3
+leakage of every spare cell                 2,576  0.4
 ``hclk`` spare flops, 1.26 uW each          24     30
 their share of the ``hclk`` leaf buffers    4      14
 closed spare gates' CLK pins, 3.5 uW each   51     179

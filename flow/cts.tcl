@@ -415,6 +415,76 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# CLOCK POWER
+# The tree builder drives many nets of the running trees with a buf_8 where
+# a smaller buffer keeps the slew aim: in the first spare-cell layouts 246
+# leaf and 219 inner buf_8 left 0.05 ns of slew at their pins (median, slow
+# corner, sign-off parasitics) and drew 7.6 mW. Each driver that the tree
+# builder or the fanout split placed is tried one size smaller, and kept
+# where every pin of its net stays within the aim on the placement
+# estimate. Its input load falls, so the nets above only gain. The storage
+# branches keep their sizes and their delay, from their taps down: they are
+# the latest branches and set the padding target, and their gates are open
+# in under 1% of the cycles.
+proc tree_buffers {net} {
+    set found {}
+    foreach iterm [loads $net] {
+        set inst [$iterm getInst]
+        if {[is_buffer $inst]} {
+            lappend found [$inst getName] {*}[tree_buffers [[$inst findITerm X] getNet]]
+        }
+    }
+    return $found
+}
+set storage_buffers [dict create]
+set storage_roots $storage_nets
+dict for {name tap} $taps {
+    if {[string match *_storage $name]} { lappend storage_roots [[[$tap findITerm X] getNet] getName] }
+}
+foreach name $storage_roots {
+    foreach buffer [tree_buffers [$block findNet $name]] { dict set storage_buffers $buffer 1 }
+}
+proc worst_net_slew {net} {
+    set worst 0.0
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+set downsized_count [dict create]
+for {set round 1} {$round <= 3} {incr round} {
+    set downsized 0
+    foreach clock [all_clocks] {
+        set aim [dict get $clock_slew_downsize [get_name $clock]]
+        foreach net [sta::find_clk_nets $clock] {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} continue
+            set inst [$driver getInst]
+            set name [$inst getName]
+            if {![string match clkbuf_* $name] && ![string match clock_fanout_* $name]} continue
+            if {[dict exists $storage_buffers $name]} continue
+            set master [[$inst getMaster] getName]
+            if {![dict exists $clock_downsizes $master]} continue
+            set kept [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            $inst swapMaster [$db findMaster [dict get $clock_downsizes $master]]
+            if {[worst_net_slew $net] > $aim} {
+                $inst swapMaster [$db findMaster $master]
+                $inst setDoNotTouch $kept
+                continue
+            }
+            $inst setDoNotTouch $kept
+            dict incr downsized_count "$master to [dict get $clock_downsizes $master]"
+            incr downsized
+        }
+    }
+    puts "clock power, round $round: $downsized drivers one size smaller"
+    if {!$downsized} break
+}
+dict for {change count} $downsized_count { puts "  $change: $count" }
+detailed_placement
+estimate_parasitics -placement
+
 # SRAM CLOCKS
 # Each SRAM gets a buffer beside its engine's gate, fed from the gate's
 # output, so that it is clocked ahead of the engine's registers by about the

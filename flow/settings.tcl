@@ -140,6 +140,10 @@ set clock_slew_aim 0.18
 # Estimated slow-corner slew at which the tree stage grows a clock driver.
 # The hclk root's routed slew came out 0.05 ns over its estimate.
 set clock_slew_tree {codec_clk 0.17 hclk 0.14}
+# Placement-estimated slow-corner slew within which the tree stage takes a
+# driver of the running trees one size smaller, to save its internal power.
+set clock_slew_downsize {codec_clk 0.15 hclk 0.12}
+set clock_downsizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2}
 set clock_upsizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
 set clock_pad_buffer sg13g2_buf_2
 set clock_cluster_size 8              ;# the kit's fanout limit holds on clock nets too

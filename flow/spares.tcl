@@ -70,11 +70,13 @@ proc add_cluster {name contents group x y clock} {
         lappend low [$gate findITerm GATE]
         set clock $gated
     }
+    set lows [list ${name}_gate_tielo $low]
     foreach {kind master count} $contents {
         for {set k 0} {$k < $count} {incr k} {
             set inst [add_spare ${name}_${kind}_$k $master $group $x $y]
             if {$kind ne "flop"} { lappend held $inst }
             if {$kind eq "diode"} continue
+            set low {}
             foreach iterm [$inst getITerms] {
                 if {![$iterm isInputSignal]} continue
                 switch [[$iterm getMTerm] getName] {
@@ -85,9 +87,17 @@ proc add_cluster {name contents group x y clock} {
                     default { lappend low $iterm }
                 }
             }
+            lappend lows ${name}_${kind}_${k}_tielo $low
         }
     }
-    tie_pins ${name}_tielo sg13g2_tielo $low $group $x $y
+    # Each spare's low inputs get a tie cell of their own, so that a tie net
+    # joins the pins of one cell and a change that takes the spare frees its
+    # whole tie net. Shared among eight pins of several cells, tie routes
+    # crossed themselves on Metal2 at a via, where the sign-off's extraction
+    # dropped a segment of one net in each of two layouts (run 16).
+    foreach {prefix pins} $lows {
+        if {[llength $pins]} { tie_pins $prefix sg13g2_tielo $pins $group $x $y }
+    }
     tie_pins ${name}_tiehi sg13g2_tiehi $high $group $x $y
     foreach inst $held { $inst setDoNotTouch 1 }
 }
