@@ -245,6 +245,27 @@ place: $(RESULTS)/3_3_place.odb
 signoff: $(NETLIST)
 endif
 
+# TRIAL CHANGE ON A CODEC SPARE
+# final_eco1 takes bank spares alone. This trial, never released, takes a
+# codec spare flop on the final revision's routed layout, in a folder of its
+# own: the stage must open that flop's spare clock gate and join its reset,
+# and the new register's setup and hold must hold in both modes.
+TRIAL := $(BUILD)/trial_codec_spare
+TRIAL_CELLS := $(shell echo 'source flow/settings.tcl; puts [lsort -unique [lmap {kind master count} $$spare_cluster {set master}]]' | tclsh)
+.PHONY: trial-codec-spare
+trial-codec-spare: SPARE_LOGIC_CELLS = $(TRIAL_CELLS)
+trial-codec-spare: $(RESULTS)/6_final.odb
+	test $(REVISION) = final || { echo "MISS the trial runs on the final revision (REVISION=final)"; exit 1; }
+	$(call synthesize_delta,tests/eco/codec_spare_delta.sv,codec_spare_delta,$(TRIAL)/delta.v)
+	python3 flow/delta_netlist.py $(TRIAL)/delta.v $(TRIAL)/delta.tcl
+	$(MAKE) --no-print-directory trial-codec-spare-stage RESULTS=$(TRIAL) REPORTS=$(TRIAL)/reports \
+	    CHANGE_START=$(RESULTS) CHANGE_DELTA=$(TRIAL)/delta.tcl CHANGE_BINDING=tests/eco/codec_spare.tcl
+	python3 tests/eco/check_codec_spare.py $(TRIAL)
+
+.PHONY: trial-codec-spare-stage
+trial-codec-spare-stage:
+	$(call layout_stage,flow/change.tcl,change)
+
 # GDS
 $(RESULTS)/6_final.gds: $(STAMPS)/gds.sum
 	RESULTS=$(RESULTS) $(PYTHON_EXE) flow/gds.py > $(REPORTS)/gds.log 2>&1 || { tail -20 $(REPORTS)/gds.log; exit 1; }

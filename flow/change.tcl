@@ -367,6 +367,17 @@ dict for {name entry} $flops {
     puts $report [format "  register %-14s on %s, clock %s, beside %s" $name [plain_name $flop] $clock [plain_name $model]]
 }
 puts $report "nets routed again: [dict size $touched]"
+# The worst slack at the change's endpoints at one corner. A pin's slack
+# property is the worst of all corners, so the paths are found per corner.
+proc endpoint_slack {endpoints kind corner} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay $kind -corner $corner -to $endpoints -group_path_count 1000 -endpoint_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    if {$worst eq ""} { error "no $kind path to the change's endpoints at the $corner corner" }
+    return $worst
+}
 set change_misses {}
 set endpoints [concat [lmap {name entry} $flops { get_pins "[[lindex $entry 0] getName]/D" }] \
     [lmap {output destination} $change_outputs { if {[lindex $destination 0] eq "port"} { get_ports [lindex $destination 1] } else continue }]]
@@ -376,8 +387,8 @@ foreach sdc [list $func_sdc $shift_sdc] mode {func shift} {
     foreach corner {slow fast} {
         set setup [sta::worst_slack -max -corner $corner]
         set hold [sta::worst_slack -min -corner $corner]
-        set new_setup [tcl::mathfunc::min {*}[lmap pin $endpoints { get_property $pin slack_max }]]
-        set new_hold [tcl::mathfunc::min {*}[lmap pin $endpoints { get_property $pin slack_min }]]
+        set new_setup [endpoint_slack $endpoints max $corner]
+        set new_hold [endpoint_slack $endpoints min $corner]
         puts $report [format "%-5s %-5s setup wns %7.3f, hold wns %7.3f ns; the change's endpoints: setup %7.3f, hold %7.3f ns" \
             $mode $corner $setup $hold $new_setup $new_hold]
         if {min($new_setup, $new_hold) < 0} { lappend change_misses "$mode $corner" }

@@ -30,3 +30,9 @@ run,netlist_cells,stage_reached,wns_ns,tns_ns,hold_ns,overflow_tracks,router_mar
 12e,56853,gds,0.541,0.000,0.082,0,0,1697571,flow extraction,"final_eco1 on the final's layout: 48 cells and 3 hclk flops on spares, no fanout buffer or diode, 144 nets routed again; change's endpoints +2.149 / +0.204 ns"
 13,54308,gds,0.317,0.000,0.063,0,0,1673394,sign-off whole run,"SIGNOFF PASS (30 checks) at 2220c35, base with spares; 84.55 mW; insertion 2.681 ns and every clock pin at most 0.185 ns at slow on the sign-off's parasitics"
 14,57052,gds,0.505,0.000,0.063,0,0,1703940,sign-off whole run,"SIGNOFF FAIL at 2220c35, final with spares: power 86.33 mW over 85; one tie net's parasitics split by the sign-off's extraction; faults 17/17"
+16a,57064,gds,0.303,0.000,0.059,0,0,,sign-off partial,"final: tree drivers one size smaller (496 buf_8, 428 buf_4); 82.16 mW, clock tree 16.41 mW; clock pins at most 0.200 ns at slow; parasitics still fail on spare_enc2_3_tielo3_net"
+16b,54320,gds,,,,0,0,,sign-off partial,"spare ties at most four pins: the base fails parasitics on spare_merge_8_tielo5_net, a route that crosses itself on Metal2 at a via"
+16c,54320,gds,,,,0,0,,sign-off partial,"one tie cell per spare (2,576 spare cells): parasitics pass in the base; storage branches later, mean codec_clk 0.103 ns apart"
+16d,54320,gds,0.534,0.000,0.069,0,0,1668217,flow extraction,"base at 0db6bcf: 81.65 mW (sign-off partial), parasitics pass, mean codec_clk 2.430 ns (flow)"
+16df,57064,gds,0.387,0.000,0.079,0,0,1696268,flow extraction,"final at 0db6bcf: 82.59 mW (sign-off partial), parasitics pass, mean codec_clk 2.426 ns (flow)"
+16de,56853,gds,0.356,0.000,0.079,0,0,1696268,flow extraction,"final_eco1 at 0db6bcf: 48 cells and 3 hclk flops on spares, 157 nets routed again; change's endpoints +1.706 / +0.184 ns; frozen and parasitics pass"
