@@ -251,7 +251,7 @@ endif
 # own: the stage must open that flop's spare clock gate and join its reset,
 # and the new register's setup and hold must hold in both modes.
 TRIAL := $(BUILD)/trial_codec_spare
-TRIAL_CELLS := $(shell echo 'source flow/settings.tcl; puts [lsort -unique [lmap {kind master count} $$spare_cluster {set master}]]' | tclsh)
+TRIAL_CELLS = $(shell echo 'source flow/settings.tcl; puts [lsort -unique [lmap {kind master count} $$spare_cluster {set master}]]' | tclsh)
 .PHONY: trial-codec-spare
 trial-codec-spare: SPARE_LOGIC_CELLS = $(TRIAL_CELLS)
 trial-codec-spare: $(RESULTS)/6_final.odb

@@ -474,8 +474,13 @@ sign-off of the base, the final revision and final_eco1.
        in both modes at both corners and fails where either is below zero. final_eco1 takes bank
        flops only, which sit on the ``hclk`` tree at the level of the
        bank's registers.
-     - Not covered: final_eco1 takes bank flops only, and no trial change
-       of a codec register was made. Listed as open.
+     - ``make trial-codec-spare REVISION=final`` (run 16e): a one-gate
+       trial change whose new register stands beside a codec register of
+       the control unit took ``spare_south_3_flop_1``, opened
+       ``spare_south_3_gate`` to the tie-high and met hold by +0.303 ns at
+       the fast corner. tests/eco/check_codec_spare.py failed on a copy
+       with the gate left closed. The trial is run by hand, not by ``make
+       signoff``.
    * - SR-5
      - A net at eight loads to which a change adds two keeps nine, since
        the spare buffer takes only the change's two loads and becomes the
