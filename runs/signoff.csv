@@ -14,16 +14,30 @@ luquillo_fbc-base,synth_cells,54308
 luquillo_fbc-base,timed_endpoints,83619
 luquillo_fbc-base,wire_length_um,4.8071e+06
 luquillo_fbc-final,bench_line_cycles,365
-luquillo_fbc-final,cell_area_um2,1.68974e+06
+luquillo_fbc-final,cell_area_um2,1.70391e+06
 luquillo_fbc-final,core_area_um2,4.12373e+06
 luquillo_fbc-final,die_area_um2,4.21826e+06
 luquillo_fbc-final,excepted_endpoints,11764
 luquillo_fbc-final,exceptions,20
-luquillo_fbc-final,hold_slack_ns,0.062797
+luquillo_fbc-final,hold_slack_ns,0.060322
 luquillo_fbc-final,max_delays_ns,53.88
 luquillo_fbc-final,period_ns,7.44
-luquillo_fbc-final,power_mw,84.0148
-luquillo_fbc-final,setup_slack_ns,0.408699
+luquillo_fbc-final,power_mw,82.594
+luquillo_fbc-final,setup_slack_ns,0.429354
 luquillo_fbc-final,synth_cells,57052
-luquillo_fbc-final,timed_endpoints,83571
-luquillo_fbc-final,wire_length_um,4.68544e+06
+luquillo_fbc-final,timed_endpoints,83619
+luquillo_fbc-final,wire_length_um,4.79897e+06
+luquillo_fbc-final_eco1,bench_line_cycles,365
+luquillo_fbc-final_eco1,cell_area_um2,1.70391e+06
+luquillo_fbc-final_eco1,core_area_um2,4.12373e+06
+luquillo_fbc-final_eco1,die_area_um2,4.21826e+06
+luquillo_fbc-final_eco1,excepted_endpoints,11770
+luquillo_fbc-final_eco1,exceptions,20
+luquillo_fbc-final_eco1,hold_slack_ns,0.060322
+luquillo_fbc-final_eco1,max_delays_ns,53.88
+luquillo_fbc-final_eco1,period_ns,7.44
+luquillo_fbc-final_eco1,power_mw,82.6055
+luquillo_fbc-final_eco1,setup_slack_ns,0.429353
+luquillo_fbc-final_eco1,synth_cells,56841
+luquillo_fbc-final_eco1,timed_endpoints,83631
+luquillo_fbc-final_eco1,wire_length_um,4.81212e+06
