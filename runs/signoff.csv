@@ -1,18 +1,18 @@
 name,figure,value
 luquillo_fbc-base,bench_line_cycles,363
-luquillo_fbc-base,cell_area_um2,1.67339e+06
+luquillo_fbc-base,cell_area_um2,1.67546e+06
 luquillo_fbc-base,core_area_um2,4.12373e+06
 luquillo_fbc-base,die_area_um2,4.21826e+06
 luquillo_fbc-base,excepted_endpoints,11764
 luquillo_fbc-base,exceptions,20
-luquillo_fbc-base,hold_slack_ns,0.063105
+luquillo_fbc-base,hold_slack_ns,0.062227
 luquillo_fbc-base,max_delays_ns,53.88
 luquillo_fbc-base,period_ns,7.44
-luquillo_fbc-base,power_mw,84.5501
-luquillo_fbc-base,setup_slack_ns,0.317245
+luquillo_fbc-base,power_mw,81.6527
+luquillo_fbc-base,setup_slack_ns,0.521297
 luquillo_fbc-base,synth_cells,54308
 luquillo_fbc-base,timed_endpoints,83619
-luquillo_fbc-base,wire_length_um,4.8071e+06
+luquillo_fbc-base,wire_length_um,4.85079e+06
 luquillo_fbc-final,bench_line_cycles,365
 luquillo_fbc-final,cell_area_um2,1.70391e+06
 luquillo_fbc-final,core_area_um2,4.12373e+06
