@@ -11,8 +11,10 @@ and CR-2 from the review of that plan. EC-1 to EC-5 come from a reading of
 the release 1.2 job (spare cells in both revisions, the metal-only change
 final_eco1 and the two clock margins), and SR-1 to SR-7 from the review of
 its plan. Run 12 is the layout work of release 1.2, the change's mapping
-step on the final's layout among it, and runs 13 to 15 are the whole
-sign-off of the base, the final revision and final_eco1.
+step on the final's layout among it. Runs 13 to 15 were the first whole
+sign-off runs, run 16 the clock tree power and spare tie work that
+followed, and runs 17 to 19 the whole sign-off of the base, the final
+revision and final_eco1 from clean clones.
 
 .. list-table::
    :header-rows: 1
@@ -362,7 +364,7 @@ sign-off of the base, the final revision and final_eco1.
        register it stands for.
      - ``make scan-shift``: the trace of every chain to one clock and the
        shift with ``hclk`` 10 ns after and 10 ns before ``codec_clk``, in
-       ``make signoff`` of every revision (run 15 for final_eco1), and the
+       ``make signoff`` of every revision (runs 17 to 19), and the
        fault ``scan_clock_mixed``. On release 1.1's final netlist with one
        flop moved to ``hclk`` both fail, while the zero-offset shift
        passes.
@@ -376,11 +378,13 @@ sign-off of the base, the final revision and final_eco1.
        low and whose test enable is ``scan_en``, so they shift in test and
        are not clocked in function. The bank spares stay on the ``hclk``
        tree. The plan estimates all spares at 0.27 to 0.48 mW.
-     - Sign-off power of the base in run 13: the ``spare_`` instances take
-       0.146 mW of 84.55 mW. The final revision drew 86.33 mW in run 14
-       and 85.92 mW after a fix of the tree stage, over 85 mW, not from the
-       spares but from the clock tree under the new slew limit, which stays
-       open (runs/run13_signoff.rst)
+     - Sign-off power: the ``spare_`` instances take 0.146 mW of
+       84.55 mW in the base of run 13 and of 82.59 mW in the final
+       revision of run 18. The final revision drew 86.33 mW in run 14, not
+       from the spares but from the clock tree under the new slew limit;
+       with the tree builder's oversized drivers taken one size smaller
+       (run 16) it draws 82.59 mW and final_eco1 82.61 mW (runs 18 and 19,
+       runs/run17_signoff.rst)
    * - EC-4
      - Our equivalence run refuses registers that nothing reads. A spare
        flop with its data tied and its output open fails it on the placed
@@ -412,7 +416,10 @@ sign-off of the base, the final revision and final_eco1.
      - A cell of the register bank moved by 0.96 um in a copy of
        final_eco1's DEF, which the frozen check fails on base_layers
        (run 12). ``make signoff REVISION=final_eco1`` from a fresh clone
-       (run 15) did not finish and stays open
+       (run 19): every check but faults passed, frozen with no cell added
+       or moved; two faults of the floorplan check could not run on
+       final_eco1 until commit 5d90133, and the release run 19r repeats
+       the whole run from a fresh clone of that commit
    * - SR-1
      - In function mode a codec spare flop has no clock, because its gate's
        GATE is tied low and ``scan_en`` is held at 0. Its output still feeds
@@ -431,7 +438,7 @@ sign-off of the base, the final revision and final_eco1.
        chain 7, since ``hclk`` clocks them in both modes.
      - The sign-off's constrained check of the base in run 12 after the
        fix (it listed 51 unconstrained scan inputs in each mode before),
-       and of every revision in runs 13 to 15
+       and of every revision in runs 17 to 19
    * - SR-2
      - A new register's reset is joined to a net of its model's reset tree
        with fewer than eight loads. The reset of
@@ -447,7 +454,7 @@ sign-off of the base, the final revision and final_eco1.
        nets driven by a cell of the tree. The change's report names the
        driver of each new register's reset.
      - The sign-off's electrical check of final_eco1 (run 12 partial, run
-       15)
+       19)
    * - SR-3
      - The antenna report names the input pin where the charge collects,
        but the stage joins the spare diode nearest the net's driver. There
@@ -459,7 +466,7 @@ sign-off of the base, the final revision and final_eco1.
      - The diode is taken nearest the pin that the report names, and the
        stage fails if any antenna violation remains after its last round.
      - The change's stage needed no diode in run 12; the sign-off's
-       antenna check of final_eco1 (run 12 partial, run 15)
+       antenna check of final_eco1 (run 12 partial, run 19)
    * - SR-4
      - A codec spare flop clocks only once its gate's GATE leaves the tie.
        The change's stage takes codec spare flops for codec registers but
@@ -494,8 +501,8 @@ sign-off of the base, the final revision and final_eco1.
        eight after the buffers.
      - final_eco1's mapping took one fanout buffer, on
        ``phase_address[0]``, on the layout of step 12j and none on that of
-       12k (run 12), and the sign-off's electrical check of final_eco1
-       (run 15)
+       12k (run 12) or of run 19, and the sign-off's electrical check of
+       final_eco1 (run 19)
    * - SR-6
      - The plan's figures differ from the flow's settings. At 30,000 um2 a
        cluster the south region's 60,263 um2, counted twice, give 4

@@ -75,9 +75,9 @@ y = 100 + 100k um). The sign-off's sources are written from this grid, the
 outline and our straps by signoff/power_sources.py. A coarser grid puts
 the sources further apart and raises the block's drop, so the chip's pitch
 must be 100 um or finer, or the block's analysis must be repeated with the
-chip's pitch. On this grid the block's own drop in release 1.1 is 0.124%
-(1.49 mV) at 83.1 mW on the workload (base revision, run 10), and 0.129%
-(1.55 mV) at 84.0 mW in the final revision (run 11).
+chip's pitch. On this grid the block's own drop in release 1.2 is
+0.125% (1.50 mV) at 81.7 mW on the workload (base revision, run 17), and 0.150% (1.79 mV)
+at 82.6 mW in the final revision and in final_eco1 (runs 18 and 19).
 
 The engine clock gates open at each line start and close in blanking, so
 the block's supply current steps at the 300 kHz line rate. From release 1.1
@@ -191,16 +191,16 @@ chain    clock      input         output
   less the 10 ns port budget:
 
   ==========  ==============================  ==============================
-  port        base, run 10                    final, run 11
+  port        base, run 17                    final, run 18
   ==========  ==============================  ==============================
-  scan_en     11.78 ns to 18,335 pins,        7.39 ns to 18,335 pins,
-              slack +16.72 ns                 slack +19.80 ns
-  test_mode   3.74 ns to 5,430 pins,          3.54 ns to 5,429 pins,
-              slack +23.44 ns                 slack +23.84 ns
+  scan_en     8.53 ns to 18,512 pins,         13.78 ns to 18,512 pins,
+              slack +20.14 ns                 slack +15.07 ns
+  test_mode   3.12 ns to 5,429 pins,          3.53 ns to 5,429 pins,
+              slack +24.26 ns                 slack +23.86 ns
   ==========  ==============================  ==============================
 
-  The scan_en pins are the 17,118 flops' scan enables and the 1,217 clock
-  gates' test enables.
+  The scan_en pins are the scan enables of 17,244 flops and the test
+  enables of 1,268 clock gates, the spare flops and gates included.
 
 Hand-off set
 ------------
@@ -295,28 +295,31 @@ Clock arrival
 
 The port budgets count from the mean clock arrival at our registers, and
 the frame-memory controller must match the ``codec_clk`` figure. The
-release 1.1 hand-off sets give these means at the register clock pins (the
-SRAM clock pins left out), from the hand-off check of the final revision
-(``make check-handoff-clock``), one set and corner a session. The final's
-mean is held within 50 ps of the base's at the slow corner; the other
-corners are reported.
+release 1.2 hand-off sets give these means at the register clock pins (the
+SRAM clock pins and the spare flops behind closed gates left out), from the
+hand-off checks of the final revision (run 18) and of final_eco1 (run 19)
+(``make check-handoff-clock``), one set and corner a session. Each
+revision's mean is held within 50 ps of the base's at the slow corner; the
+other corners are reported.
 
-=================  ===============  ===============  ============
-corner             base, run 10     final, run 11    difference
-=================  ===============  ===============  ============
-slow_1p08V_125C    2.464 ns         2.444 ns         -0.020 ns
-typ_1p20V_25C      1.612 ns         1.585 ns         -0.027 ns
-fast_1p32V_m40C    1.122 ns         1.091 ns         -0.031 ns
-=================  ===============  ===============  ============
+=================  =========  =====================  =====================
+corner             base       final                  final_eco1
+=================  =========  =====================  =====================
+slow_1p08V_125C    2.430 ns   2.426 ns (-0.005 ns)   2.427 ns (-0.003 ns)
+typ_1p20V_25C      1.576 ns   1.576 ns (-0.000 ns)   1.577 ns (+0.001 ns)
+fast_1p32V_m40C    1.088 ns   1.089 ns (+0.000 ns)   1.089 ns (+0.001 ns)
+=================  =========  =====================  =====================
 
 The hand-off SDC states in its head the mean that its port delays were
 moved to, with the driving cell of the constraints at the clock pin (base
-2.346, 1.534 and 1.068 ns; final 2.327, 1.509 and 1.038 ns at the slow,
-typical and fast corners). It writes each budget as the budget plus that
-mean (inputs) or less it (outputs), for example 4.84 + 2.346 = 7.186 ns on
-``fm_rd_data`` at the slow corner of the base revision. The sign-off's own
-figure at the slow corner, with its maximum RC, is 2.484 ns for the base
-and 2.448 ns for the final revision.
+2.314, 1.501 and 1.036 ns; final 2.310, 1.500 and 1.037 ns; final_eco1
+2.311, 1.501 and 1.037 ns at the slow, typical and fast corners). It writes
+each budget as the budget plus that mean (inputs) or less it (outputs), for
+example 4.84 + 2.314 = 7.154 ns on ``fm_rd_data`` at the slow corner of the
+base revision. The sign-off's own figure at the slow corner, with its
+maximum RC, is 2.362 ns for the base, 2.359 ns for the final
+revision and 2.360 ns for final_eco1. Release 1.1's means were 2.464 ns
+(base) and 2.444 ns (final) at the slow corner.
 
 Using the timing model
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -358,6 +361,6 @@ mean ``codec_clk`` arrival at each corner (table above) and fails where
 they differ by over 50 ps at the slow corner or a port register of either
 lies over 0.3 ns off its own revision's mean.
 
-In runs 10 and 11 every check of the set passes at every corner for both
-revisions, and the final revision's outline, pins and pin table equal the
-base's.
+In runs 17 to 19 every check of the set passes at every corner for all
+three revisions, and the outline, pins and pin table of the final revision
+equal the base's and those of final_eco1 the final's.

@@ -1009,7 +1009,7 @@ corner, where the sign-off judges power.
 ==========================================  =====  ==========
 item                                        count  uW
 ==========================================  =====  ==========
-leakage of every spare cell                 2,576  0.4
+leakage of every spare cell                 2,576  0.3
 ``hclk`` spare flops, 1.26 uW each          24     30
 their share of the ``hclk`` leaf buffers    4      14
 closed spare gates' CLK pins, 3.5 uW each   51     179
@@ -1024,7 +1024,8 @@ as an eighth of a buf_2, or a whole one. Clocked directly, the 102 codec
 spare flops would take about 4.5 uW each with their leaf share, 0.46 mW in
 all. In the sign-off's power of the base with spares (run 12) the
 ``spare_`` instances take 0.146 mW, the leaf buffers being counted with
-the tree.
+the tree, and 0.146 mW again in the final revision of release 1.2 with a
+tie cell for each spare, whose leakage is 0.29 uW in all (run 18).
 
 Checks
 ~~~~~~

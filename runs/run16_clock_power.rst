@@ -80,6 +80,20 @@ Steps
      extraction is 2.430 ns in the base and 2.426 ns in the final
      revision (all 16,920 codec registers, slow corner).
 
+Spare cells of step 16d
+-----------------------
+
+Read from the final revision's routed DEF; the base holds the same set.
+
+By region: distributor 44, enc0 to enc2 176 each, dec0 to dec2 220 each,
+collector 88, merge 484, split 264, south 176, register bank 332; 2,576 in
+all, 29,328 um2.
+
+By kind: sdfrbpq_1 126 (24 on ``hclk``, 102 behind 51 closed spare gates),
+slgcp_1 51, xor2 67, xnor2 71, nand4, nor4, nand3 and nor3 59 each, nand2
+and nor2 114 each, inv 169, a21oi, o21ai, a22oi and mux2 55 each, and2 and
+or2 4 each, buf_2 55, antennanp 59, tielo 1,231, tiehi 55.
+
 Results of step 16d
 -------------------
 

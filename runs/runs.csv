@@ -36,3 +36,8 @@ run,netlist_cells,stage_reached,wns_ns,tns_ns,hold_ns,overflow_tracks,router_mar
 16d,54320,gds,0.534,0.000,0.069,0,0,1668217,flow extraction,"base at 0db6bcf: 81.65 mW (sign-off partial), parasitics pass, mean codec_clk 2.430 ns (flow)"
 16df,57064,gds,0.387,0.000,0.079,0,0,1696268,flow extraction,"final at 0db6bcf: 82.59 mW (sign-off partial), parasitics pass, mean codec_clk 2.426 ns (flow)"
 16de,56853,gds,0.356,0.000,0.079,0,0,1696268,flow extraction,"final_eco1 at 0db6bcf: 48 cells and 3 hclk flops on spares, 157 nets routed again; change's endpoints +1.706 / +0.184 ns; frozen and parasitics pass"
+18,57052,gds,0.429,0.000,0.060,0,0,1703910,sign-off whole run,"SIGNOFF PASS (31 checks) at 0db6bcf, final with spares and the smaller tree drivers; 82.59 mW; insertion 2.767 ns; clock pins at most 0.192 ns at slow; faults 17/17"
+19,56841,gds,0.429,0.000,0.060,0,0,1703910,sign-off whole run,"SIGNOFF FAIL at 0db6bcf, final_eco1: 30 checks passed, frozen with cells_added 0, cells_moved 0, nets_rerouted 162; 82.61 mW; faults failed on the floorplan check's revision key (fixed in 5d90133)"
+18r,57052,gds,0.429,0.000,0.060,0,0,1703910,sign-off release run,"SIGNOFF PASS (32 checks) at d8998f8, release 1.2 of the final revision, record 16/16"
+19r,56841,gds,0.429,0.000,0.060,0,0,1703910,sign-off release run,"SIGNOFF PASS (32 checks) at d8998f8, release 1.2 of final_eco1 by make signoff from a fresh clone; every own check passed"
+17,54308,gds,0.521,0.000,0.062,0,0,1675461,sign-off whole run,"SIGNOFF PASS (30 checks) at b099d61, base with spares and the smaller tree drivers; 81.65 mW; insertion 2.721 ns; clock pins at most 0.179 ns at slow; faults 16/16"
