@@ -1,5 +1,5 @@
 Run 16: clock tree power and the spare tie nets
-==============================================
+===============================================
 
 Run 14 left the final revision at 86.33 mW and 85.92 mW after the tree
 fix of commit f8f1fec, against the 85 mW goal, and the sign-off's
@@ -117,14 +117,14 @@ spares among them, with no router marker or antenna violation. The
 sign-off's frozen and parasitics checks pass on it. The change's endpoints,
 with the flow's extraction:
 
-=====  =====  ===============  ===============
-mode   corner setup            hold
-=====  =====  ===============  ===============
-func   slow   +1.706 ns        +0.509 ns
-func   fast   +5.179 ns        +0.184 ns
-shift  slow   +4.266 ns        +0.509 ns
-shift  fast   +7.739 ns        +0.184 ns
-=====  =====  ===============  ===============
+=====  ======  ===============  ===============
+mode   corner  setup            hold
+=====  ======  ===============  ===============
+func   slow    +1.706 ns        +0.509 ns
+func   fast    +5.179 ns        +0.184 ns
+shift  slow    +4.266 ns        +0.509 ns
+shift  fast    +7.739 ns        +0.184 ns
+=====  ======  ===============  ===============
 
 Until commit 0db6bcf the change stage printed, on each corner's line, the
 worst slack of the endpoints over both corners, because a pin's slack
@@ -146,14 +146,14 @@ layout in a folder of its own. On the layout of step 16d it took
 ``spare_south_3_gate`` to the cluster's tie-high and the flop's reset to
 the codec reset tree:
 
-=====  =====  ===============  ===============
-mode   corner setup            hold
-=====  =====  ===============  ===============
-func   slow   +5.894 ns        +0.812 ns
-func   fast   +6.684 ns        +0.303 ns
-shift  slow   +38.454 ns       +0.812 ns
-shift  fast   +39.244 ns       +0.303 ns
-=====  =====  ===============  ===============
+=====  ======  ===============  ===============
+mode   corner  setup            hold
+=====  ======  ===============  ===============
+func   slow    +5.894 ns        +0.812 ns
+func   fast    +6.684 ns        +0.303 ns
+shift  slow    +38.454 ns       +0.812 ns
+shift  fast    +39.244 ns       +0.303 ns
+=====  ======  ===============  ===============
 
 tests/eco/check_codec_spare.py reads the stage's report and netlist. It
 failed, as it should, on a copy of the trial's netlist with the gate's

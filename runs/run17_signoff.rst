@@ -57,7 +57,7 @@ slow / typical / fast               1.156 ns            1.166 ns            1.16
 insertion delay hclk, slow          0.913 ns            0.904 ns            0.905 ns
 clock pins, worst of the tree,      0.179 / 0.127 /     0.192 / 0.130 /     0.192 / 0.130 /
 codec_clk, slow / typ / fast        0.109 ns            0.092 ns            0.092 ns
-clock pins, worst of the tree,      0.176 / 0.114 /     0.176 / 0.112 /     0.176 / 0.112 /
+clock pins, worst of the tree,      0.176 / 0.114 /     0.176 / 0.112 /     0.175 / 0.112 /
 hclk, slow / typ / fast             0.078 ns            0.076 ns            0.076 ns
 mean codec_clk arrival (hand-off    2.430 / 1.576 /     2.426 / 1.576 /     2.427 / 1.577 /
 set), slow / typical / fast         1.088 ns            1.089 ns            1.089 ns
