@@ -418,8 +418,9 @@ revision and final_eco1 from clean clones.
        (run 12). ``make signoff REVISION=final_eco1`` from a fresh clone
        (run 19): every check but faults passed, frozen with no cell added
        or moved; two faults of the floorplan check could not run on
-       final_eco1 until commit 5d90133, and the release run 19r repeats
-       the whole run from a fresh clone of that commit
+       final_eco1 until commit 5d90133. The release run 19r, a whole
+       ``make signoff REVISION=final_eco1`` with ``--release`` from a fresh
+       clone after the fix, passed every check, 17 of 17 faults among them
    * - SR-1
      - In function mode a codec spare flop has no clock, because its gate's
        GATE is tied low and ``scan_en`` is held at 0. Its output still feeds

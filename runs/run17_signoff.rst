@@ -111,4 +111,10 @@ ran clean on the same GDS files.
   from scratch (the same DEF checksum as run 19). SIGNOFF PASS, 32 checks,
   frozen and faults (17 of 17) among them, and every own check of ``make
   signoff`` passed (71 minutes).
-* Base, run 17r: BASE_RELEASE
+* Base, run 17r: ``signoff run --release`` on run 17's layout in its clone
+  at commit 818df89, which records run 17. SIGNOFF PASS, 31 checks, record
+  16 of 16, faults 16 of 16 (31 minutes).
+
+Release 1.2 is commit 818df89: the base's release ran there, and the other
+two at d8998f8, which differs from it only in the base's record and layout
+picture.

@@ -41,3 +41,4 @@ run,netlist_cells,stage_reached,wns_ns,tns_ns,hold_ns,overflow_tracks,router_mar
 18r,57052,gds,0.429,0.000,0.060,0,0,1703910,sign-off release run,"SIGNOFF PASS (32 checks) at d8998f8, release 1.2 of the final revision, record 16/16"
 19r,56841,gds,0.429,0.000,0.060,0,0,1703910,sign-off release run,"SIGNOFF PASS (32 checks) at d8998f8, release 1.2 of final_eco1 by make signoff from a fresh clone; every own check passed"
 17,54308,gds,0.521,0.000,0.062,0,0,1675461,sign-off whole run,"SIGNOFF PASS (30 checks) at b099d61, base with spares and the smaller tree drivers; 81.65 mW; insertion 2.721 ns; clock pins at most 0.179 ns at slow; faults 16/16"
+17r,54308,gds,0.521,0.000,0.062,0,0,1675461,sign-off release run,"SIGNOFF PASS (31 checks) at 818df89, release 1.2 of the base, record 16/16"
