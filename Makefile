@@ -5,7 +5,9 @@ TOP := luquillo_fbc
 # builds from a copy with eco/final_revision.patch applied, in the base's
 # outline with every pin taken from the base's routed layout. final_eco1 is
 # the final revision's first late change: its RTL adds eco/final_eco1.patch,
-# and its layout is the final's routed layout changed in metal only.
+# and its layout is the final's routed layout changed in metal only. grade144
+# is the speed grade at 161.28 MHz: final_eco1's function with
+# eco/grade144.patch on top, laid out again in the base's outline and pins.
 REVISION := base
 export REVISION
 ifeq ($(REVISION),final)
@@ -31,6 +33,18 @@ SOURCE_STATUS := $(shell mkdir -p build/final_eco1 && bash eco/make_source.sh $(
 ifneq ($(SOURCE_STATUS),ok)
 $(error the patches of final_eco1 do not apply)
 endif
+else ifeq ($(REVISION),grade144)
+SOURCE := build/grade144/src
+DESIGN := $(SOURCE).json
+BUILD := build/$(TOP)_grade144
+BASE_BUILD := build/$(TOP)
+FINAL_BUILD := build/$(TOP)_final
+export BASE_DEF := $(BASE_BUILD)/6_final.def
+IMAGE_SUFFIX := _grade144
+SOURCE_STATUS := $(shell mkdir -p build/grade144 && bash eco/make_source.sh $(SOURCE) eco/final_revision.patch eco/final_eco1.patch eco/grade144.patch >&2 && echo ok)
+ifneq ($(SOURCE_STATUS),ok)
+$(error the patches of grade144 do not apply)
+endif
 else ifeq ($(REVISION),base)
 SOURCE := .
 DESIGN := design.json
@@ -38,7 +52,7 @@ BUILD := build/$(TOP)
 BASE_DEF :=
 IMAGE_SUFFIX :=
 else
-$(error REVISION is base, final or final_eco1)
+$(error REVISION is base, final, final_eco1 or grade144)
 endif
 RESULTS := $(BUILD)
 REPORTS := $(BUILD)/reports
@@ -47,10 +61,16 @@ HANDOFF_BASE := build/$(TOP)/handoff
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 STAMPS := $(BUILD)/stamps
 NETLIST := $(BUILD)/synth.v
+ifeq ($(REVISION),grade144)
+FUNC_SDC := constraints/luquillo_fbc_144_func.sdc
+SYNTH_SDC := constraints/luquillo_fbc_144_synth.sdc
+SIGNOFF := signoff/luquillo_fbc_144.toml
+else
 FUNC_SDC := constraints/luquillo_fbc_func.sdc
 SYNTH_SDC := constraints/luquillo_fbc_synth.sdc
-SHIFT_SDC := constraints/luquillo_fbc_shift.sdc
 SIGNOFF := signoff/luquillo_fbc.toml
+endif
+SHIFT_SDC := constraints/luquillo_fbc_shift.sdc
 SIGNOFF_ARGS :=
 SIGNOFF_VARS = -D revision=$(REVISION) -D build=$(BUILD) -D design=$(DESIGN)
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
@@ -62,9 +82,9 @@ include tools/tools.mk
 
 all: place
 
-# The final revision's floorplan needs the base's routed layout, which is
-# made first where it is missing.
-ifeq ($(REVISION),final)
+# The final revision's and the grade's floorplans need the base's routed
+# layout, which is made first where it is missing.
+ifneq ($(filter final grade144,$(REVISION)),)
 $(BASE_DEF):
 	$(MAKE) REVISION=base route
 endif
@@ -84,9 +104,9 @@ $(BASE_BUILD)/6_final.odb:
 signoff: $(BASE_HANDOFF)
 endif
 
-# A late change's abstract and pins are held to those of the revision it
-# changes, whose hand-off set sign-off brings up to date first.
-ifeq ($(REVISION),final_eco1)
+# A late change's abstract and pins, and the grade's, are held to those of
+# the final revision, whose hand-off set sign-off brings up to date first.
+ifneq ($(filter final_eco1 grade144,$(REVISION)),)
 HANDOFF_MATCH := $(FINAL_BUILD)/handoff
 FINAL_HANDOFF := $(addprefix $(HANDOFF_MATCH)/$(TOP),.lef _pins.csv)
 $(FINAL_HANDOFF) &: $(FINAL_BUILD)/6_final.odb

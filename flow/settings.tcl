@@ -18,17 +18,20 @@ proc set_layer_parasitics {} {
     source $::platform/setRC.tcl
     foreach via {Via1 Via2 Via3 Via4} { set_layer_rc -via $via -resistance 20.0E-3 }
 }
-set func_sdc constraints/luquillo_fbc_func.sdc
+set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "base"}]
+set func_sdc [dict get {base constraints/luquillo_fbc_func.sdc final constraints/luquillo_fbc_func.sdc
+    final_eco1 constraints/luquillo_fbc_func.sdc grade144 constraints/luquillo_fbc_144_func.sdc} $revision]
 set shift_sdc constraints/luquillo_fbc_shift.sdc
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
 
 # FLOORPLAN
-# The final revision's engines fill the same outline to about 53%.
-set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "base"}]
-set layout_revision [dict get {base base final final final_eco1 final} $revision]   ;# a late change keeps its layout's
-set utilization [dict get {base 0.51 final 0.53} $layout_revision]   ;# cell area over the core outside the SRAMs
+# The final revision's engines fill the same outline to about 53%. The speed
+# grade is the final revision with its late change, laid out again in that
+# outline at 161.28 MHz.
+set layout_revision [dict get {base base final final final_eco1 final grade144 grade144} $revision]   ;# a late change keeps its layout's
+set utilization [dict get {base 0.51 final 0.53 grade144 0.55} $layout_revision]   ;# cell area over the core outside the SRAMs
 set aspect_ratio 2.0                ;# core width over height
 # Fixed at RTL freeze from the base netlist at the utilization and aspect
 # ratio above (specification, Floorplan).
@@ -155,11 +158,11 @@ set clock_trunk_layers Metal4-Metal5
 # routed tree came out 0.067 ns later than the base's from a target
 # 0.035 ns higher, so its target is 0.02 ns lower, and both give the
 # frame-memory controller one mean.
-set clock_branch_target [dict get {base 2.37 final 2.35} $layout_revision]
+set clock_branch_target [dict get {base 2.37 final 2.35 grade144 2.35} $layout_revision]
 set clock_pad_delay 0.1                ;# first guess for one padding buffer, refined per branch
 set clock_pad_step_min 0.05            ;# the least that one padding buffer adds
 set clock_pad_round_max 4              ;# padding buffers a branch takes in one round
-set sram_clock_lead 0.5               ;# SRAM clock pins ahead of their engine's registers
+set sram_clock_lead [dict get {base 0.5 final 0.5 grade144 0.5} $layout_revision]   ;# SRAM clock pins ahead of their engine's registers
 set sram_clock_buffer sg13g2_buf_8
 # The flow's extraction reads setup about 0.25 ns better than the sign-off's
 # maximum RC at the slow corner, so repairs keep that much in hand.
