@@ -535,7 +535,8 @@ Clocks, resets and modes
 clock      port        func     shift    domain
 =========  ==========  =======  =======  =============================
 codec_clk  codec_clk   7.44 ns  40 ns    everything but the register
-                                         bank
+                                         bank (6.20 ns in the speed
+                                         grade)
 hclk       hclk        20 ns    40 ns    fbc_ahb_regs
 =========  ==========  =======  =======  =============================
 
@@ -1133,6 +1134,117 @@ with the same limits.
        and a shared folder lets the change overwrite its frozen start.
      - ``make signoff REVISION=final_eco1`` from a fresh clone, and a
        planted cell move that the frozen check fails.
+
+Speed grade for 144 Hz panels
+-----------------------------
+
+A panel of 2,500 lines at 144 Hz has a line rate of 360 kHz. With the same
+448-cycle line the codec clock is 448 x 360 kHz = 161.28 MHz (6.20 ns). The
+grade ``grade144`` has final_eco1's function (ID 0x46424332 and
+DROP_EVENT) in the released outline and pins, and its hand-off set has the
+final revision's LEF and pin table. The released revisions keep their RTL,
+patches, benches, constraints and layouts. The grade's source is
+final_eco1's with eco/grade144.patch on top, and its design description
+carries the 6.20 ns period, so the workload and the power figure are at
+161.28 MHz.
+
+Budgets
+~~~~~~~
+
+Every codec budget keeps its released share of the period, rounded up to
+10 ps. The AHB-Lite side and the scan shift are as released.
+
+=================================  ==========  ==========  =======================
+quantity                           7.44 ns     6.20 ns     rule
+=================================  ==========  ==========  =======================
+``fm_*`` in and out                4.84 ns     4.04 ns     65% of the period
+``rnd_*`` in and out               3.0 ns      2.50 ns     40.3%
+``pnl_*`` in and out               3.35 ns     2.80 ns     45%
+scan and test inputs (func)        3.72 ns     3.10 ns     50%
+``codec_rst_n`` assertion          7.44 ns     6.20 ns     one codec cycle
+crossings, either way              7.44 ns     6.20 ns     one codec cycle
+``hresetn`` to the codec side      16.44 ns    15.20 ns    9 ns plus one cycle
+power on the workload              85 mW       102 mW      same energy per line
+=================================  ==========  ==========  =======================
+
+The crossing bound keeps the skew between the bits of a held word under
+one codec cycle, which the toggle handshake needs because the word is held
+for at least two cycles of the receiving clock. Clock gate enables have no
+figure of their own in the constraints: the timer checks them against the
+gate's clock edge at the grade's period, and the engine gates keep the
+lead of about 2 ns described under Enable timing. Uncertainty, the clock
+tree's limits (insertion at most 3.0 ns, slew at most 0.22 ns), the port
+register spread of 0.3 ns and the match of the mean ``codec_clk`` arrival
+to the base's within 50 ps are as released. The chip's frame-memory
+controller is the same, so the mean arrival is held to the base's.
+
+The period is 83% of the released one. Scaling run 18's power classes by
+161.28/134.4 gives registers 55.9, clock tree 20.2, clock gates 5.4, SRAMs
+6.3 and other logic 11.4 mW, 99.1 mW against 102 mW. About 500 ungated
+registers, or a quarter more logic from upsizing, would take that margin,
+so each change below carries its own power estimate and the sign-off's
+power table is read by class at every run that decides something.
+
+Gap at 6.20 ns
+~~~~~~~~~~~~~~
+
+The final revision's routed layout of release 1.2, timed with the
+sign-off's slow-corner parasitics under the grade's constraints (run 20),
+fails setup at 341 endpoints:
+
+=================================  ==========  ========  ========
+class                              endpoints   WNS ns    TNS ns
+=================================  ==========  ========  ========
+G loop, predictor stage            68          -0.655    -33.6
+R/B loop, predictor stage          69          -0.707    -30.7
+SRAM read                          20          -0.289    -2.0
+clock gate enables                 1           -0.257    -0.3
+control across the die             3           -0.313    -0.9
+frame-memory merge                 177         -0.811    -45.1
+frame-memory port out              1           -0.153    -0.2
+other                              2           -0.283    -0.4
+=================================  ==========  ========  ========
+
+No path inside the one-cycle G loop or the two-cycle R/B loop fails. The
+predictor stages (from the line window's neighbours to the candidate
+registers ahead of each loop) and the merge's queue read are logic that
+synthesis mapped for 7.44 ns. Synthesized again at 6.20 ns with the same
+RTL, both met the period by the synthesis estimate, at 0.1% less area, and
+the layout of that netlist (run 21) failed setup at the sign-off at one
+endpoint only: the encoder line limit in fbc_ctrl, whose register drives the
+distributor's compares across the die (-0.147 ns, a chain of five
+inverters over about 2 mm).
+
+RTL change
+~~~~~~~~~~
+
+The line limit is registered in fbc_distributor instead of fbc_ctrl, with
+the same reset value (all ones) and the same next state, formed from the
+write-after-read counts ``war_done`` and ``war_lines``, which fbc_ctrl now
+exports. The limit and both compares keep their cycles, so the
+distributor sends every beat in the same cycle as before, and the counts
+cross the die in a cycle of their own. No register is added or removed,
+and the crossing carries 24 bits that change at most once a line instead
+of 12, so the power estimate is below 0.01 mW. The line still codes in 360
+cycles plus fill and the workload's ``line_cycles`` is unchanged.
+
+Units whose registers are unchanged (every unit but fbc_ctrl,
+fbc_distributor and the top) are proved equal to final_eco1's by the
+equivalence checker, RTL against RTL. The two changed units and the top
+are covered by the top-level testbench, the unit bench of the frame
+sequencing and the model, which pass unchanged on the grade. The grade
+adds no multicycle path or other timing exception.
+
+Layout
+~~~~~~
+
+The grade is laid out as the final revision is: the floorplan reads the
+die, the core and every pin from the base's routed layout, the regions,
+spare clusters and clock structure are those of release 1.2, and the flow's
+settings that a grade may tune (utilization bound, clock branch target,
+SRAM clock lead) are looked up by revision, with the released revisions'
+values unchanged. The grade's netlist fills the core to the same 50%
+outside the SRAMs as the final's.
 
 Reference model
 ---------------

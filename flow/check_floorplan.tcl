@@ -22,7 +22,7 @@ proc overlaps {a b} {
 }
 
 # SETTINGS
-foreach {name value} [list utilization [dict get {base 0.51 final 0.53 grade144 0.55} $layout_revision] aspect_ratio 2.0] {
+foreach {name value} [list utilization [dict get {base 0.51 final 0.53 grade144 0.53} $layout_revision] aspect_ratio 2.0] {
     if {[set $name] != $value} { miss "setting $name is [set $name], not $value" }
 }
 set allowed {Metal1 Metal2 Metal3 Metal4 Metal5}

@@ -31,7 +31,7 @@ set site_width 0.48
 # grade is the final revision with its late change, laid out again in that
 # outline at 161.28 MHz.
 set layout_revision [dict get {base base final final final_eco1 final grade144 grade144} $revision]   ;# a late change keeps its layout's
-set utilization [dict get {base 0.51 final 0.53 grade144 0.55} $layout_revision]   ;# cell area over the core outside the SRAMs
+set utilization [dict get {base 0.51 final 0.53 grade144 0.53} $layout_revision]   ;# cell area over the core outside the SRAMs
 set aspect_ratio 2.0                ;# core width over height
 # Fixed at RTL freeze from the base netlist at the utilization and aspect
 # ratio above (specification, Floorplan).
