@@ -440,6 +440,14 @@ report-gates:
 scan-shift: $(RESULTS)/6_final.v
 	bash tests/scan/run.sh $(RESULTS)/6_final.v $(REPORTS)/scan_stitch.log
 
+# Every flop of the routed netlist must stand for a register bit of the
+# revision's RTL, elaborated apart from synthesis, or be a spare flop of the
+# layout. The equivalence run takes a register that nothing reads for a
+# spare, so only this check finds one planted in the netlist.
+.PHONY: check-registers
+check-registers: $(RESULTS)/6_final.v
+	python3 signoff/check_registers.py $(DESIGN) $(RESULTS)/6_final.v $(STD_SLOW_LIB) $(SRAM_SLOW_LIB)
+
 # Proofs that three surviving mutants change no port, each beside a control
 # mutant that its proof must reject. Outside CI.
 .PHONY: mutant-proofs
@@ -481,6 +489,7 @@ signoff: $(RESULTS)/6_final.gds $(REPORTS)/layout_routed.png handoff
 	CHECK_SPEF=build/signoff/$(TOP)-$(REVISION)/parasitics/slow_1p08V_125C.spef $(MAKE) check-layout || status=1; \
 	$(MAKE) check-clock-slew || status=1; \
 	$(MAKE) scan-shift || status=1; \
+	$(MAKE) check-registers || status=1; \
 	$(MAKE) check-handoff || status=1; \
 	bash $(SOURCE)/tests/xcheck/run.sh || status=1; \
 	bash tests/xcheck/run_netlist.sh $(RESULTS)/6_final.v || status=1; \
