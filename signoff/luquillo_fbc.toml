@@ -180,6 +180,15 @@ command = "bash tests/xcheck/run_netlist.sh $build/6_final.v"
 says = "clock gate u_collector.clockgate$_12 GATE is x after"
 needs = ["$build/6_final.v"]
 
+# A flop that nothing reads is planted in the routed netlist. The
+# equivalence run takes it for a spare, and the register check must not.
+[[fault]]
+name = "unread_register"
+build = "python3 tests/faults/unread_register.py $build/6_final.v $build/6_final.v planted_register"
+command = "make check-registers REVISION=$revision BUILD=$build -o $build/6_final.v"
+says = "MISS planted_register (sg13g2_dfrbpq_1) maps to no register of the RTL"
+needs = ["$build/6_final.v"]
+
 [[fault]]
 name = "sram_turned"
 build = "python3 tests/faults/turn_macro.py $build/3_3_place.def 'g_engine[2].u_encoder.u_ram_rb.u_macro' N"
