@@ -392,16 +392,29 @@ revision and final_eco1 from clean clones.
        sign-off's equivalence needs no entry for it.
      - medium
      - The netlist copy that our run reads leaves out the ``spare_``
-       instances by name, as it leaves out the scan outputs, so any other
-       unread register still fails it.
+       instances by name, as it leaves out the scan outputs. Since the
+       checker does not refuse an unread register (see the next column),
+       an own register check now covers it: the revision's RTL is
+       elaborated apart from synthesis (Yosys with read_slang), and every
+       flop of the routed netlist must stand for one register bit of it,
+       by the name that synthesis gives, or be a spare flop of the layout
+       (``spare_*_flop_N``).
      - The premise did not hold when tried. The placed base netlist with
        spares is proved equivalent with the spares kept as well as left
        out (27 s), and a register planted with nothing reading it
        (tests/faults/unread_register.py) is not refused either: the
        checker takes registers that no output shows as spares. The copy
        still leaves the spares out as planned, with the scan inputs that
-       the bank spares fed tied low, but no unread register fails this
-       run, which is listed as open.
+       the bank spares fed tied low. ``make check-registers`` (in ``make
+       signoff`` of every revision) passed on the routed netlists of
+       release 1.2 for the base, the final revision and final_eco1, each
+       with 17,244 flops (17,118 RTL bits and 126 spares, in 9 to 10 s),
+       and failed on copies with a planted unread flop, with one flop
+       renamed, and with a second flop on one RTL bit. Fault
+       ``unread_register`` in both sign-off configurations, caught through
+       the sign-off's faults check for those three revisions (not yet run
+       for grade144). The check trusts the spare names and the names of the
+       144 RTL bits that synthesis removes.
    * - EC-5
      - The faults of the floorplan and region checks read the placed
        database, and the scan shift check reads the stitch log for the
