@@ -250,19 +250,21 @@ dict for {name entry} $flops {
         set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
         if {$best eq "" || $distance < $best_distance} { set best $net; set best_distance $distance }
     }
+    set high [[$flop findITerm RESET_B] getNet]
     move_pin [$flop findITerm RESET_B] $best
 
     # A spare flop behind a spare gate is clocked once that gate's enable
-    # leaves its tie-low net for the cluster's tie-high.
+    # leaves its tie-low net for the tie-high that held the flop's reset.
     set clock_driver [[[$flop findITerm CLK] getNet] getFirstOutput]
     while {$clock_driver ne "NULL" && [is_buffer [$clock_driver getInst]]} {
         set clock_driver [[[[$clock_driver getInst] findITerm A] getNet] getFirstOutput]
     }
-    if {$clock_driver ne "NULL" && [string match spare_*_gate [plain_name [$clock_driver getInst]]]} {
-        set gate [$clock_driver getInst]
-        set cluster [string range [plain_name $gate] 0 end-5]
-        set high [$block findNet ${cluster}_tiehi0_net]
-        if {$high eq "NULL"} { error "no tie-high net in $cluster to open [plain_name $gate]" }
+    set gate [expr {$clock_driver eq "NULL" ? "NULL" : [$clock_driver getInst]}]
+    if {$gate ne "NULL" && [string match spare_* [plain_name $gate]] && [[$gate getMaster] getName] eq $spare_gate_cell} {
+        set tie [expr {$high eq "NULL" ? "NULL" : [$high getFirstOutput]}]
+        if {$tie eq "NULL" || [[[$tie getInst] getMaster] getName] ne "sg13g2_tiehi"} {
+            error "[plain_name $flop] had its reset on no tie-high, so [plain_name $gate] can't be opened"
+        }
         move_pin [$gate findITerm GATE] $high
     }
 }
