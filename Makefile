@@ -267,20 +267,29 @@ endif
 
 # TRIAL CHANGE ON A CODEC SPARE
 # final_eco1 takes bank spares alone. This trial, never released, takes a
-# codec spare flop on the final revision's routed layout, in a folder of its
-# own: the stage must open that flop's spare clock gate and join its reset,
-# and the new register's setup and hold must hold in both modes.
+# codec spare flop on a routed layout that placed its own spares (the final
+# revision or the grade), in a folder of its own: the stage must open that
+# flop's spare clock gate and join its reset, and the new register's setup
+# and hold must hold in both modes. The stage and the check find the flop,
+# its gate and its tie-high by query, since a layout's cluster count
+# follows its cell area. Sign-off of these revisions runs the trial.
+TRIAL_REVISIONS := final grade144
 TRIAL := $(BUILD)/trial_codec_spare
 TRIAL_CELLS = $(shell echo 'source flow/settings.tcl; puts [lsort -unique [lmap {kind master count} $$spare_cluster {set master}]]' | tclsh)
 .PHONY: trial-codec-spare
+ifneq ($(filter $(TRIAL_REVISIONS),$(REVISION)),)
 trial-codec-spare: SPARE_LOGIC_CELLS = $(TRIAL_CELLS)
 trial-codec-spare: $(RESULTS)/6_final.odb
-	test $(REVISION) = final || { echo "MISS the trial runs on the final revision (REVISION=final)"; exit 1; }
+	rm -rf $(TRIAL)
 	$(call synthesize_delta,tests/eco/codec_spare_delta.sv,codec_spare_delta,$(TRIAL)/delta.v)
 	python3 flow/delta_netlist.py $(TRIAL)/delta.v $(TRIAL)/delta.tcl
 	$(MAKE) --no-print-directory trial-codec-spare-stage RESULTS=$(TRIAL) REPORTS=$(TRIAL)/reports \
 	    CHANGE_START=$(RESULTS) CHANGE_DELTA=$(TRIAL)/delta.tcl CHANGE_BINDING=tests/eco/codec_spare.tcl
 	python3 tests/eco/check_codec_spare.py $(TRIAL)
+else
+trial-codec-spare:
+	@echo "MISS the trial runs on REVISION=final or grade144, not $(REVISION)"; exit 1
+endif
 
 .PHONY: trial-codec-spare-stage
 trial-codec-spare-stage:
@@ -471,7 +480,8 @@ test:
 # SIGN-OFF
 # Everything from synthesis to the GDS is rebuilt as needed, then the sign-off
 # command and the layout checks run, the clock checks on the sign-off's own
-# parasitics. Both run to the end, and the target fails if either does.
+# parasitics, and for the final revision and the grade the trial change on a
+# codec spare. All run to the end, and the target fails if any does.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: $(RESULTS)/6_final.gds $(REPORTS)/layout_routed.png handoff
 	status=0; \
@@ -484,6 +494,7 @@ signoff: $(RESULTS)/6_final.gds $(REPORTS)/layout_routed.png handoff
 	$(MAKE) check-handoff || status=1; \
 	bash $(SOURCE)/tests/xcheck/run.sh || status=1; \
 	bash tests/xcheck/run_netlist.sh $(RESULTS)/6_final.v || status=1; \
+	$(if $(filter $(TRIAL_REVISIONS),$(REVISION)),$(MAKE) trial-codec-spare || status=1;) \
 	exit $$status
 
 # CI runs the same steps for both revisions, the base first, since the final
