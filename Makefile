@@ -299,8 +299,17 @@ trial-codec-spare-stage:
 $(RESULTS)/6_final.gds: $(STAMPS)/gds.sum
 	RESULTS=$(RESULTS) $(PYTHON_EXE) flow/gds.py > $(REPORTS)/gds.log 2>&1 || { tail -20 $(REPORTS)/gds.log; exit 1; }
 
-$(REPORTS)/layout_routed.png: $(RESULTS)/6_final.def flow/routed_image.tcl
-	$(call layout_image,flow/routed_image.tcl,routed_image)
+# A late change's picture shows the nets that it routed again and the spares
+# that it took over its start, which it compares with the changed DEF.
+ifeq ($(REVISION),final_eco1)
+ROUTED_IMAGE := flow/change_image.tcl
+ROUTED_IMAGE_INPUTS := $(BUILD)/start/6_final.def
+else
+ROUTED_IMAGE := flow/routed_image.tcl
+ROUTED_IMAGE_INPUTS :=
+endif
+$(REPORTS)/layout_routed.png: $(RESULTS)/6_final.def $(ROUTED_IMAGE) $(ROUTED_IMAGE_INPUTS)
+	$(call layout_image,$(ROUTED_IMAGE),routed_image)
 	cp $(REPORTS)/layout_routed.png doc/layout_routed$(IMAGE_SUFFIX).png
 
 gds: $(RESULTS)/6_final.gds $(REPORTS)/layout_routed.png
