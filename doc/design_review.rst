@@ -482,13 +482,18 @@ revision and final_eco1 from clean clones.
        in both modes at both corners and fails where either is below zero. final_eco1 takes bank
        flops only, which sit on the ``hclk`` tree at the level of the
        bank's registers.
-     - ``make trial-codec-spare REVISION=final`` (run 16e): a one-gate
-       trial change whose new register stands beside a codec register of
-       the control unit took ``spare_south_3_flop_1``, opened
-       ``spare_south_3_gate`` to the tie-high and met hold by +0.303 ns at
-       the fast corner. tests/eco/check_codec_spare.py failed on a copy
-       with the gate left closed. The trial is run by hand, not by ``make
-       signoff``.
+     - ``make trial-codec-spare``, which ``make signoff`` of the final
+       revision and of grade144 runs and fails on: a one-gate trial change
+       whose new register stands beside a codec register of the control
+       unit. The stage and tests/eco/check_codec_spare.py find the spare
+       flop, its gate and its tie-high by query, so the trial holds for
+       either layout's clusters. On the final's routed layout of release
+       1.2 (DEF 8c651b1b, runs 16d and 18) it took
+       ``spare_south_3_flop_1``, opened ``spare_south_3_gate`` to the
+       tie-high and met hold by +0.303 ns at the fast corner, as in run
+       16e. The check failed on a copy with the gate's enable back on its
+       tie-low. Not yet run within a whole ``make signoff``, nor on
+       grade144, whose layout is not built yet.
    * - SR-5
      - A net at eight loads to which a change adds two keeps nine, since
        the spare buffer takes only the change's two loads and becomes the
