@@ -14,7 +14,10 @@ its plan. Run 12 is the layout work of release 1.2, the change's mapping
 step on the final's layout among it. Runs 13 to 15 were the first whole
 sign-off runs, run 16 the clock tree power and spare tie work that
 followed, and runs 17 to 19 the whole sign-off of the base, the final
-revision and final_eco1 from clean clones.
+revision and final_eco1 from clean clones. SG-1 to SG-5 come from a reading
+of the speed grade job (grade144 at 161.28 MHz), and SV-1 to SV-5 from the
+review of its plan. Runs 20 to 22 size and close the grade's layout, and
+run 23 is its whole sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -552,6 +555,115 @@ revision and final_eco1 from clean clones.
        short leaf nets, where the cell drives.
      - The sign-off's clock check at the typical corner and our clock slew
        check at every corner, on both layouts of release 1.2
+   * - SG-1
+     - The equivalence checker pairs registers, so a whole-design proof of
+       the grade's RTL against final_eco1's fails on every landing after
+       the first added register, CI grows by the 5.4 minutes that
+       final_eco1's checks take, and a grade constraint that matches
+       nothing or leaves an endpoint unconstrained shows only in ``make
+       signoff``.
+     - high
+     - Each unit whose registers are unchanged is proved equal to
+       final_eco1's, RTL against RTL. fbc_ctrl, fbc_distributor and the
+       top, whose line-limit register moved, are covered by the benches,
+       and the grade's synthesized netlist is also proved equal to
+       final_eco1's RTL with registers left free to move. CI runs the
+       grade as it runs the final revision, beside the other revisions.
+     - The unit proofs and their planted difference (``make
+       equivalence-units REVISION=grade144``), the free-register proof of
+       run 22 (15 s) and its planted swap, the benches on the grade, and a
+       timed ``.ci/run`` from a clean clone
+   * - SG-2
+     - Only the final revision is checked for an exact rebuild. The final
+       takes only the outline and pins from the base's layout, so a base
+       change that keeps its pins leaves the final's checksum alone, no
+       checksum of the base is recorded, and the flow's settings hold
+       values that the grade tunes (the SRAM clock lead is one value).
+     - medium
+     - The base's routed DEF was rebuilt from a clean clone of 818df89
+       before any flow change (dc9dc746). Every setting that the grade
+       may tune (SDC, utilization bound, clock branch target, SRAM clock
+       lead) is looked up by revision, with the released values
+       unchanged.
+     - A clean clone of the release commit rebuilds the base, the final
+       and final_eco1 to dc9dc746, 8c651b1b and 4c9dcbec, repeated after
+       each landing that touches flow/, tools/ or constraints/
+   * - SG-3
+     - Run 18's power classes scaled to 161.28 MHz give 99.1 mW against
+       102 mW, and a revision copy that carried the 7.44 ns design
+       description would run the workload at 134.4 MHz and fail the power
+       check's period item.
+     - medium
+     - The grade's design description carries 6.20 ns. The one RTL change
+       adds no register (under 0.01 mW), and the sign-off's power table
+       is read by class at each deciding run.
+     - Runs 21 and 22 (98.61 and 98.52 mW, registers 55.6, clock tree
+       19.7, clock gates 5.3, SRAMs 6.2, other logic 11.6 mW) and the
+       whole run 23
+   * - SG-4
+     - A release run before the record fails the record check, since
+       runs/signoff.csv has no row for the grade.
+     - low
+     - The whole run with ``--record`` comes first and its row is
+       committed, then ``--release`` runs at that commit.
+     - Runs 23 and 23r
+   * - SG-5
+     - tb/ is locked, so an assertion for a multicycle path cannot be added
+       to the testbench.
+     - low
+     - The grade adds no multicycle path or other exception. Its
+       constraints hold the released ones at the grade's period (20
+       exceptions in the sign-off's count, as for final_eco1), so no
+       assertion or proof is needed.
+     - The sign-off's exceptions check in runs 22 and 23
+   * - SV-1
+     - The moved limit register still takes the counts through its
+       next-state compare in the crossing's cycle, so the path stays near
+       its -0.15 ns of run 21.
+     - high
+     - None. The case did not hold when laid out: the counts reach the
+       limit register with 1.365 ns to spare and the compares after it
+       with 1.909 ns (run 22), because the 2 mm of wire now has a cycle
+       with one 12-bit compare and a multiplexer in it.
+     - Run 22 at the sign-off's slow parasitics
+   * - SV-2
+     - Every bench frame is 16 lines, so the upper bits of the counts and
+       the limit never set, and a swap of two upper count bits at the
+       distributor's ports passes every named bench.
+     - medium
+     - The grade's synthesized netlist is proved equal to final_eco1's RTL
+       with free registers, which takes the moved register into account
+       and needs no bench.
+     - Run 22: equivalent in 15 s; with the Q outputs of
+       ``u_ctrl.war_done[9]`` and ``u_ctrl.war_lines[9]`` swapped, no
+       relation was found (inconclusive after 814 s, which fails the
+       check)
+   * - SV-3
+     - The plan's utilization figure for the grade (50%) disagrees with the
+       areas in the plan's own sections, which give about 53.8% with the
+       spares.
+     - low
+     - The plan quotes the floorplan check's figures of the grade's
+       netlist, and the grade's bound is the final revision's 53%.
+     - The floorplan check of the grade in CI and in run 23
+   * - SV-4
+     - The power margin rests on run 18 scaled, and the resynthesis at
+       6.20 ns, which closed most of the gap, has no estimate.
+     - low
+     - The grade's own layouts were measured by class before the whole
+       run.
+     - Runs 21 and 22 (98.61 and 98.52 mW)
+   * - SV-5
+     - The frame-memory read latency bound of 16 cycles is assumed to hold
+       in cycles at 161.28 MHz. If the controller's latency is a fixed
+       time, it is 20 cycles at 6.20 ns and the decoders stall in the
+       burst case.
+     - low
+     - The integration notes state that the grade needs the controller to
+       return reads within 16 codec cycles at 161.28 MHz (99.2 ns), as for
+       the released revisions in cycles.
+     - The burst runs of the frame-memory unit bench at 16 cycles, which
+       count cycles and hold for the grade
 
 The tests named are runs of the top-level testbench (``+test=NAME``, with
 ``+test=long_frame`` outside the sign-off bench) and of the unit benches.

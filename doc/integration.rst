@@ -7,7 +7,9 @@ final revision adds a fourth prediction candidate and is built in the base
 outline with every pin in the same place, so the chip floorplan does not
 change between them. From release 1.2 both carry spare cells, and the
 final revision has a first late change, final_eco1, made on its spares in
-metal only (Late change final_eco1 below). These notes give what the chip needs to place, power,
+metal only (Late change final_eco1 below). Release 1.3 adds the speed grade
+grade144 at 161.28 MHz in the same outline and pins (Speed grade grade144
+below). These notes give what the chip needs to place, power,
 clock, reset and test the block. What is seen at the pins is specified in
 the Luquillo-FBC interface.
 
@@ -289,6 +291,44 @@ The chip takes final_eco1's own timing model and SPEF, as for any revision.
 The clock tree is the final's, so the frame-memory controller's clock
 match does not change (Clock arrival). Software reads ID to tell the
 revisions apart.
+
+Speed grade grade144
+~~~~~~~~~~~~~~~~~~~~
+
+grade144 serves panels of 2,500 lines at 144 Hz. It is final_eco1's
+function with ``codec_clk`` at 161.28 MHz (6.20 ns) and the same 448-cycle
+line, placed and routed again in the released outline with every pin in
+place. Its LEF and pin table equal the final revision's (``make
+check-handoff`` checks them against the final's set), so the chip
+floorplan is the same for every revision and grade. The base layers
+differ from the final's, so the grade is a full mask set, not a metal
+change.
+
+=============================  ============================================
+item                           grade144 against the released revisions
+=============================  ============================================
+``codec_clk``                  6.20 ns in function, 40 ns in shift
+``hclk``, scan shift           as released (20 ns, 25 MHz)
+``fm_*`` budgets               4.04 ns each way (65% of the period)
+``rnd_*`` budgets              2.50 ns each way
+``pnl_*`` budgets              2.80 ns each way
+AHB-Lite                       9.0 ns each way, as released
+crossing and reset bounds      one codec cycle, 6.20 ns; ``hresetn`` to the
+                               codec side 15.20 ns
+power on the workload          @POWER@ mW at 161.28 MHz (run 23)
+ID                             0x46424332, as final_eco1
+=============================  ============================================
+
+The frame-memory controller must run on the grade's ``codec_clk`` with its
+insertion delay matched to the block's, as for the released revisions, and
+return reads within 16 codec cycles (99.2 ns at 161.28 MHz). The line time
+of 448 cycles rests on that latency in cycles, and a controller whose
+latency is a fixed time of about 119 ns would take 20 cycles and lengthen
+lines in bursts of noisy groups. The mean ``codec_clk`` arrival is matched
+to the base's within 50 ps at the slow corner (Clock arrival), so the
+controller's clock match is the released one. Software cannot tell the
+grade from final_eco1 by ID, since their function is the same; the chip
+knows which grade it carries.
 
 Clock arrival
 ~~~~~~~~~~~~~

@@ -1243,8 +1243,11 @@ die, the core and every pin from the base's routed layout, the regions,
 spare clusters and clock structure are those of release 1.2, and the flow's
 settings that a grade may tune (utilization bound, clock branch target,
 SRAM clock lead) are looked up by revision, with the released revisions'
-values unchanged. The grade's netlist fills the core to the same 50%
-outside the SRAMs as the final's.
+values unchanged. By the floorplan check the grade's netlist fills 50.06%
+of the core outside the SRAMs, with each flop at the size of its scan twin
+(53.63% as placed, with spares, ties and buffers, run 22), under the final
+revision's bound of 53%. The merge region is the densest at 71.8%, against
+the bound of 75%.
 
 Reference model
 ---------------

@@ -42,3 +42,6 @@ run,netlist_cells,stage_reached,wns_ns,tns_ns,hold_ns,overflow_tracks,router_mar
 19r,56841,gds,0.429,0.000,0.060,0,0,1703910,sign-off release run,"SIGNOFF PASS (32 checks) at d8998f8, release 1.2 of final_eco1 by make signoff from a fresh clone; every own check passed"
 17,54308,gds,0.521,0.000,0.062,0,0,1675461,sign-off whole run,"SIGNOFF PASS (30 checks) at b099d61, base with spares and the smaller tree drivers; 81.65 mW; insertion 2.721 ns; clock pins at most 0.179 ns at slow; faults 16/16"
 17r,54308,gds,0.521,0.000,0.062,0,0,1675461,sign-off release run,"SIGNOFF PASS (31 checks) at 818df89, release 1.2 of the base, record 16/16"
+20,57064,gds,-0.811,-113.2,,0,0,1703910,"sign-off parasitics, grade constraints (timing only)","final's release 1.2 layout at 6.20 ns: 341 endpoints fail, frame-memory merge 177 (-0.811), predictor stages 137 (-0.707), SRAM read 20; none inside the loops"
+21,57101,gds,-0.147,-0.147,0.053,2,0,1700822,"sign-off parasitics slack power ir","grade144 synthesized at 6.20 ns, no RTL change: one endpoint fails, u_ctrl.enc_line_limit to u_distributor.limit_next_line across the die; 98.61 mW"
+22,57290,gds,0.074,0.000,0.051,2,0,1696261,"sign-off parasitics slack power ir","grade144 with the line limit registered in the distributor: setup +0.074 (inside fbc_ctrl), hold +0.051; 98.52 mW; IR 0.114%; insertion 2.688 ns; clock pins at most 0.190 ns"

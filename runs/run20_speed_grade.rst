@@ -1,0 +1,154 @@
+Runs 20 to 22: sizing and closing the speed grade at 6.20 ns
+============================================================
+
+The grade ``grade144`` runs the codec clock at 161.28 MHz (6.20 ns) with
+final_eco1's function in the released outline and pins. Run 20 sizes the
+gap on the final revision's released layout, run 21 lays out the grade with
+no RTL change, and run 22 with the one RTL change that run 21 called for.
+Timing, power and IR drop are the sign-off's (``signoff run
+signoff/luquillo_fbc_144.toml --only parasitics,timing,power,ir``), the
+clock figures our own checks on the sign-off's slow parasitics. Before any
+flow change the base was rebuilt from a clean clone of the release 1.2
+commit 818df89: its routed DEF has the checksum dc9dc746 (first eight
+digits of its SHA-256), which the release check of the base now uses.
+
+Run 20: the final revision at the grade's clock
+-----------------------------------------------
+
+The final revision's routed layout of release 1.2 (DEF 8c651b1b), timed at
+the slow corner with the sign-off's parasitics under
+constraints/luquillo_fbc_144_func.sdc, static timing only
+(flow/report_timing_classes.tcl):
+
+=================================  ==========  ========  ========
+class                              endpoints   WNS ns    TNS ns
+=================================  ==========  ========  ========
+G loop, predictor stage            68          -0.655    -33.6
+R/B loop, predictor stage          69          -0.707    -30.7
+SRAM read                          20          -0.289    -2.0
+clock gate enables                 1           -0.257    -0.3
+control across the die             3           -0.313    -0.9
+frame-memory merge                 177         -0.811    -45.1
+frame-memory port out              1           -0.153    -0.2
+other                              2           -0.283    -0.4
+total                              341         -0.811    -113.2
+=================================  ==========  ========  ========
+
+No endpoint of the frame-memory port input, the ready fan-back, the
+renderer or panel ports, rate control, the unpackers or the crossings
+fails, and none inside the one-cycle G loop or the two-cycle R/B loop. The
+worst path of each failing class, stage by stage (cell and delay in ns at
+the slow corner):
+
+* G loop, predictor stage: ``g_engine[0].u_encoder.u_window_g.nearby[2][2]``
+  to ``g_engine[0].u_encoder.g_diagonal[4]``, -0.655 ns. After the
+  register's 0.50 ns, 31 cells take 5.62 ns: the step subtraction (a chain
+  of a21o and a21oi), the bend and mean sum (a21o, a22oi, xnor2 and
+  o21ai), and the choice and candidate multiplexer (nand3, and3_2, nor2b,
+  a22oi, o21ai), each cell 0.07 to 0.30 ns.
+* R/B loop, predictor stage: ``g_engine[0].u_decoder.u_window_rb.nearby[2][0]``
+  to ``g_engine[0].u_decoder.u_loop_rb.pre_diagonal[1]``, -0.707 ns, 31
+  cells and 5.62 ns after the register's 0.49 ns, the same three parts.
+* SRAM read: ``g_engine[2].u_decoder.u_ram_rb.u_macro`` to its
+  ``rd_data[22]``, the macro's clock-to-output and one wire, -0.289 ns.
+* Clock gate enables: ``g_engine[0].u_decoder.credits[1]`` to the engine
+  gate's GATE, -0.257 ns: sdfrbpq_1 0.46, nor4 1.12, nand4 0.41, buf_1
+  0.28, nor4 0.38, nand3 0.20, or4_2 0.58, or3_2 0.59, against a gate
+  clock about 1.6 ns ahead of the registers'.
+* Frame-memory merge: ``u_fm_merge.g_queue[0].u_queue.complete[0]`` to
+  ``u_fm_merge.u_stage.out_data[122]``, -0.811 ns, 26 cells and 5.93 ns
+  after the register's 0.50 ns: the queue's selection, then inverters and
+  buffers that fan out to the head register's 146 multiplexers.
+* Control across the die: ``u_ctrl.rd_frame_start`` to
+  ``u_fm_split.address[35]``, -0.313 ns, 26 cells and 5.14 ns after the
+  register's 0.59 ns; ``u_ctrl.enc_line_limit`` to
+  ``u_distributor.limit_next_line`` is at -0.312 ns.
+* Frame-memory port out: ``u_fm_merge.u_stage.out_valid`` to
+  ``fm_wr_valid``, -0.153 ns: sdfrbpq_2 0.61 and five buffers and
+  inverters (1.23 ns) to the pin.
+
+The predictor stages and the merge's queue read are logic that synthesis
+had mapped for 7.44 ns, so the first step was to synthesize again at the
+grade's period before any RTL change.
+
+Run 21: the grade with no RTL change
+------------------------------------
+
+Synthesis at 6.20 ns gave 57,101 cells (17,121 registers) against the
+final's 57,064, at 0.05% less area, and estimated the period met with
+0.04 ns to spare. The flow (commit c87bc1b) reached a routed layout with
+no router marker and an overflow of 2 tracks at global route; its own
+extraction read setup +0.194 ns at global route and +0.140 ns routed,
+hold +0.072 ns at the fast corner.
+
+The sign-off failed setup at one endpoint of 36,076::
+
+    fail setup/func/slow_1p08V_125C: -0.14694 ns (at least 0),
+    u_ctrl.enc_line_limit[5]$_DFF_PN1_/Q to u_distributor.limit_next_line$_DFF_PN0_/D;
+    1 of 36076 endpoints miss, by 0.1469 ns in all
+
+The register sits in the south strip on the south-east tap and drives the
+distributor on the west encoder tap. The path is sdfrbpq_1 0.65, five
+repair inverters of 0.42 to 0.58 ns each on 35 to 185 fF of wire (2.58 ns
+over about 2 mm), and the 13-bit compare (2.17 ns). The next endpoints were
+the ready fan-back from ``fm_wr_ready`` to the merge's head register
+(+0.115 ns, 130 endpoints), a decoder engine gate's enable (+0.139 ns) and
+the merge's skid register (+0.208 ns). Hold was +0.053 ns at the fast
+corner. Power on the workload at 161.28 MHz was 98.61 mW:
+
+==============  =========  =====
+class           instances     mW
+==============  =========  =====
+registers          17,247  55.64
+clock tree          4,073  19.74
+clock gates         1,270   5.34
+SRAMs                  12   6.23
+other logic        53,134  11.66
+total                      98.61
+==============  =========  =====
+
+Run 22: the line limit registered in the distributor
+----------------------------------------------------
+
+The limit register moved into fbc_distributor with the same reset value and
+next state (eco/grade144.patch, commit e8b43af), so the two 12-bit counts
+cross the die into it and the compares read it from beside them. Synthesis
+gave 57,290 cells and 17,121 registers, and the synthesized netlist was
+proved equal to final_eco1's RTL by the equivalence checker with registers
+free (mode settled, 15 s); a copy with the Q outputs of
+``u_ctrl.war_done[9]`` and ``u_ctrl.war_lines[9]`` swapped did not pass
+(no relation found in the time allowed, 814 s). The flow read setup
++0.207 ns at global route and +0.195 ns routed.
+
+Sign-off, slow corner setup and fast corner hold:
+
+==========  ===========  ===========  ===========  ===========
+mode        setup slow   setup typ    setup fast   hold fast
+==========  ===========  ===========  ===========  ===========
+func        +0.074       +0.820       +1.190       +0.051
+shift       +8.338       +8.975       +9.342       +0.051
+==========  ===========  ===========  ===========  ===========
+
+* func setup at slow: ``u_ctrl.raw_skip[1]`` to ``u_ctrl.read_wait``, 13
+  stages inside fbc_ctrl (sdfrbpq_1 0.44, or4 0.39, nor3 0.30, nand2 0.26,
+  nor3 0.31, nor2b_2 0.56, nand2 0.65, nor3 0.28, buf_1 0.33, nand3 0.82,
+  nor2 0.29, buf_2 0.49).
+* shift setup at slow: ``u_ahb_regs.u_codec_link.status_data[60]`` to
+  ``u_ahb_regs.drop_event``.
+* Hold at fast, both modes: ``g_engine[1].u_encoder.u_window_rb.store_lane[0][4]``
+  to the SRAM's ``A_DIN[4]`` through one dlygate4sd2_1 (0.15 ns).
+* The moved crossing has +1.365 ns (``u_ctrl.war_done[2]`` to
+  ``u_distributor.line_limit[10]``) and the compares +1.909 ns.
+* The ready fan-back rose to +0.183 ns (43 endpoints under 0.25 ns).
+
+Power 98.52 mW on the workload (registers 55.70, clock tree 19.66, clock
+gates 5.34, SRAMs 6.23, other logic 11.60). IR drop 0.114% on VDD (1.36 mV)
+and 0.106% on VSS. Our checks on the sign-off's slow parasitics:
+insertion delay 2.688 ns (``codec_clk``) and 0.917 ns (``hclk``); clock
+slew at most 0.190 ns (``codec_clk``) and 0.180 ns (``hclk``) at the slow
+corner, 0.118 and 0.120 ns at the typical one; port registers within
++0.150 ns of their mean (2.480 ns). Every figure met its target, so the
+layout went to the whole sign-off (run 23) unchanged.
+
+Not run here: DRC, LVS, the benches on the netlist, the hand-off checks and
+faults, which the whole run covers.
