@@ -435,6 +435,24 @@ check-handoff:
 	fi; \
 	exit $$status
 
+# RELEASED LAYOUTS
+# The routed DEF of each released revision, by the first eight digits of its
+# SHA-256, as release 1.2 built them. A change of the flow, the tools'
+# scripts or the constraints must leave all three as they are, so this
+# target builds them in one checkout and compares.
+RELEASED_LAYOUTS := luquillo_fbc:dc9dc746 luquillo_fbc_final:8c651b1b luquillo_fbc_final_eco1:4c9dcbec
+.PHONY: check-released
+check-released:
+	$(MAKE) REVISION=final_eco1 route
+	status=0; \
+	for entry in $(RELEASED_LAYOUTS); do \
+	    folder=$${entry%%:*}; expected=$${entry##*:}; \
+	    actual=$$(sha256sum build/$$folder/6_final.def | cut -c1-8) || { echo "MISS build/$$folder/6_final.def can't be read"; status=1; continue; }; \
+	    if [ "$$actual" = "$$expected" ]; then echo "$$folder routed DEF $$actual, as released"; \
+	    else echo "MISS $$folder routed DEF $$actual, released as $$expected"; status=1; fi; \
+	done; \
+	exit $$status
+
 # The four-state reset check of the gated netlist: each reset alone and
 # both together, with a line pushed through after each, and every clock
 # gate's enable and gated clock known from the release on.
