@@ -112,6 +112,11 @@ FINAL_HANDOFF := $(addprefix $(HANDOFF_MATCH)/$(TOP),.lef _pins.csv)
 $(FINAL_HANDOFF) &: $(FINAL_BUILD)/6_final.odb
 	$(MAKE) REVISION=final handoff
 
+ifeq ($(REVISION),grade144)
+$(FINAL_BUILD)/6_final.odb:
+	$(MAKE) REVISION=final route
+endif
+
 signoff: $(FINAL_HANDOFF)
 else
 HANDOFF_MATCH := $(HANDOFF_BASE)
