@@ -68,6 +68,30 @@ define equivalence
 	tail -3 $(EQUIV_DIR)/equivalence.log
 endef
 
+# equivalence_unit UNIT FOLDER REFERENCE_RTL REFERENCE_NAME: one unit of the
+# RTL against the same unit of a reference copy of the RTL
+# The checker takes word-level cells in its golden design only, so the unit
+# under test is read by synthesis and written as generic gates just after
+# bit-blasting, before any mapping.
+UNIT_WALL_S := 600
+define equivalence_unit
+	rm -rf $(2) && mkdir -p $(2)/in
+	$(SYNTH_TOOL) ref --top $(1) --lib $(STD_SLOW_LIB) --lib $(SRAM_SLOW_LIB) \
+	    -o $(2)/in/reference.v $(3) > $(2)/reference.log 2>&1 \
+	    || { tail -20 $(2)/reference.log; echo "MISS unit $(1): its reference could not be read"; exit 1; }
+	$(SYNTH_TOOL) --top $(1) --lib $(STD_SLOW_LIB) --lib $(SRAM_SLOW_LIB) --threads $(THREADS) \
+	    --dump blast=$(2)/in/unit.gates.v --stop-after blast -o $(2)/unit.v $(RTL) > $(2)/unit.log 2>&1 \
+	    || { tail -20 $(2)/unit.log; echo "MISS unit $(1): its RTL could not be read"; exit 1; }
+	clocks=$$(python3 tools/unit_clocks.py $(2)/in/reference.v) || exit 1; \
+	rule=on; case "$$clocks" in *,*) rule=off;; esac; \
+	sed -e 's|@UNIT@|$(1)|g' -e 's|@STD@|$(STD_SLOW_LIB)|' -e 's|@SRAM@|$(SRAM_SLOW_LIB)|' \
+	    -e "s|@CLOCKS@|$$clocks|" -e "s|@CONTROL_RULE@|$$rule|" \
+	    -e 's|@WALL@|$(UNIT_WALL_S)|' -e 's|@THREADS@|$(THREADS)|' tools/equivalence_unit.yaml > $(2)/job.yaml
+	cd $(2) && $(EQUIV_TOOL) --config job.yaml > equivalence.log 2>&1 \
+	    || { tail -5 equivalence.log; python3 $(CURDIR)/tools/unit_report.py report.json $(1) $(4); exit 1; }
+	python3 tools/unit_report.py $(2)/report.json $(1) $(4)
+endef
+
 # handoff_stage SCRIPT LOG CORNER [MODE]: one corner's step of the hand-off
 # views
 define handoff_stage
