@@ -45,6 +45,9 @@ SOURCE_STATUS := $(shell mkdir -p build/grade144 && bash eco/make_source.sh $(SO
 ifneq ($(SOURCE_STATUS),ok)
 $(error the patches of grade144 do not apply)
 endif
+UNIT_REFERENCE := final_eco1
+UNIT_REFERENCE_PATCHES := eco/final_revision.patch eco/final_eco1.patch
+BENCH_UNITS := fbc_ctrl fbc_distributor
 else ifeq ($(REVISION),base)
 SOURCE := .
 DESIGN := design.json
@@ -462,6 +465,41 @@ ifneq ($(REVISION),final_eco1)
 equivalence: $(EQUIVALENCE_NETLIST)
 	$(call equivalence,$(EQUIVALENCE_NETLIST))
 endif
+
+# UNIT EQUIVALENCE
+# The grade's units are proved equal to final_eco1's, RTL against RTL: every
+# unit that the top instantiates, but the top itself and the units whose
+# registers the grade changes, which the benches cover. The reference is a
+# copy of final_eco1's source of its own, because final_eco1's copy is
+# written again by every make of that revision. A unit is read at the
+# parameter values it declares, which are those that the top gives it.
+UNIT_DIR = $(abspath $(shell readlink -f $(BUILD)))/units
+UNIT_REFERENCE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(UNIT_DIR)/$(UNIT_REFERENCE).json"))["files"]))')
+UNITS = $(shell sed -n -E 's/^ *([a-z][a-z0-9_]*) +(\#|u_).*/\1/p' $(SOURCE)/rtl/$(TOP).sv | sort -u)
+UNIT_PROOFS = $(addprefix unit-proof-,$(filter-out $(BENCH_UNITS),$(UNITS)))
+.PHONY: equivalence-units $(UNIT_PROOFS)
+
+equivalence-units:
+	@test -n "$(UNIT_REFERENCE)" || { echo "MISS units are compared for grade144 alone (REVISION=grade144)"; exit 1; }
+	@mkdir -p $(UNIT_DIR)
+	@bash eco/make_source.sh $(UNIT_DIR)/$(UNIT_REFERENCE) $(UNIT_REFERENCE_PATCHES)
+	@identical=; changed=; \
+	for file in $(patsubst $(SOURCE)/%,%,$(RTL)); do \
+	    if cmp -s $(SOURCE)/$$file $(UNIT_DIR)/$(UNIT_REFERENCE)/$$file; then \
+	        identical="$$identical $$(basename $$file .sv)"; \
+	    else \
+	        changed="$$changed $$(basename $$file .sv)"; \
+	    fi; \
+	done; \
+	echo "files identical to $(UNIT_REFERENCE)'s:$$identical"; \
+	echo "files changed from $(UNIT_REFERENCE)'s:$$changed"
+	@status=0; \
+	$(MAKE) --no-print-directory -s -k $(UNIT_PROOFS) || status=1; \
+	echo "covered by the benches, not proved: $(filter $(BENCH_UNITS),$(UNITS)) $(TOP)"; \
+	exit $$status
+
+$(UNIT_PROOFS): unit-proof-%:
+	$(call equivalence_unit,$*,$(UNIT_DIR)/$*,$(UNIT_REFERENCE_RTL),$(UNIT_REFERENCE))
 
 test:
 	for script in $(SOURCE)/tests/unit/*/run.sh; do bash $$script || exit 1; done
