@@ -10,6 +10,15 @@ TOP := luquillo_fbc
 # eco/grade144.patch on top, laid out again in the base's outline and pins.
 REVISION := base
 export REVISION
+
+# source_copy OUT PATCHES: ok once a revision's source copy is written. A
+# make that only reads the copy beside other makes of the same revision,
+# such as CI's sign-off checks, keeps it as it is (KEEP_SOURCE=1), because
+# writing it again deletes what a running bench has built inside it.
+define source_copy
+$(if $(KEEP_SOURCE),$(if $(wildcard $(1).json),ok,$(error no source copy $(1) to keep)),$(shell mkdir -p $(dir $(1)) && bash eco/make_source.sh $(1) $(2) >&2 && echo ok))
+endef
+
 ifeq ($(REVISION),final)
 SOURCE := build/final/src
 DESIGN := $(SOURCE).json
@@ -17,7 +26,7 @@ BUILD := build/$(TOP)_final
 BASE_BUILD := build/$(TOP)
 export BASE_DEF := $(BASE_BUILD)/6_final.def
 IMAGE_SUFFIX := _final
-SOURCE_STATUS := $(shell mkdir -p build/final && bash eco/make_source.sh $(SOURCE) eco/final_revision.patch >&2 && echo ok)
+SOURCE_STATUS := $(call source_copy,$(SOURCE),eco/final_revision.patch)
 ifneq ($(SOURCE_STATUS),ok)
 $(error the final revision's patch does not apply)
 endif
@@ -29,7 +38,7 @@ BASE_BUILD := build/$(TOP)
 FINAL_BUILD := build/$(TOP)_final
 BASE_DEF :=
 IMAGE_SUFFIX := _final_eco1
-SOURCE_STATUS := $(shell mkdir -p build/final_eco1 && bash eco/make_source.sh $(SOURCE) eco/final_revision.patch eco/final_eco1.patch >&2 && echo ok)
+SOURCE_STATUS := $(call source_copy,$(SOURCE),eco/final_revision.patch eco/final_eco1.patch)
 ifneq ($(SOURCE_STATUS),ok)
 $(error the patches of final_eco1 do not apply)
 endif
@@ -41,7 +50,7 @@ BASE_BUILD := build/$(TOP)
 FINAL_BUILD := build/$(TOP)_final
 export BASE_DEF := $(BASE_BUILD)/6_final.def
 IMAGE_SUFFIX := _grade144
-SOURCE_STATUS := $(shell mkdir -p build/grade144 && bash eco/make_source.sh $(SOURCE) eco/final_revision.patch eco/final_eco1.patch eco/grade144.patch >&2 && echo ok)
+SOURCE_STATUS := $(call source_copy,$(SOURCE),eco/final_revision.patch eco/final_eco1.patch eco/grade144.patch)
 ifneq ($(SOURCE_STATUS),ok)
 $(error the patches of grade144 do not apply)
 endif
@@ -524,41 +533,142 @@ signoff: $(RESULTS)/6_final.gds $(REPORTS)/layout_routed.png handoff
 	bash tests/xcheck/run_netlist.sh $(RESULTS)/6_final.v || status=1; \
 	exit $$status
 
-# CI runs the same steps for both revisions, the base first, since the final
-# revision's floorplan takes its outline and pins from the base's routed
-# layout.
-ci:
-	$(MAKE) ci-revision REVISION=base
-	$(MAKE) ci-revision REVISION=final
-	$(MAKE) ci-change REVISION=final_eco1
+# CI
+# Every revision runs side by side, in parts that each write a log of their
+# own: tests, the sign-off's checks of the RTL and benches, and the flow
+# through placement with the checks of the placed design. The parts of a
+# revision run one after another, since each make of a revision other than
+# the base writes its source copy again and deletes what a running bench
+# has built there. The sign-off's checks alone run beside them, on the copy
+# as the revision's first part wrote it. The final revision and the grade
+# are placed once the base is routed, because their floorplans take its
+# outline and pins, and they synthesize first while they wait. final_eco1's
+# layout is a change of the final's routed layout, which CI does not route,
+# so CI runs its tests and the sign-off's checks alone. The logs are printed
+# in order at the end.
+CI_LOGS := build/ci
+CI_PARTS := base-tests base-checks base-route base-layout \
+    final-source final-synth final-tests final-checks final-layout \
+    final_eco1-source final_eco1-tests final_eco1-checks \
+    grade144-source grade144-synth grade144-tests grade144-units grade144-checks grade144-layout
+CI_SIGNOFF_JOBS := 8
+.PHONY: ci source ci-tests ci-checks ci-layout ci-revision ci-change $(addprefix ci-,$(CI_PARTS))
 
-# The sign-off's checks of the RTL and benches read no file of the flow, so
-# they run beside the flow through placement; their report follows the
-# flow's output, and either one failing fails the step.
-ci-revision:
-	$(MAKE) test
-	@mkdir -p build; \
-	echo "signoff run $(SIGNOFF) $(SIGNOFF_VARS) --only lock,design,bench,coverage,mutants -j 8 (beside the flow)"; \
-	signoff run $(SIGNOFF) $(SIGNOFF_VARS) --only lock,design,bench,coverage,mutants -j 8 \
-	    > build/ci_signoff_$(REVISION).log 2>&1 & checks=$$!; \
+ci:
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@uptime
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(words $(CI_PARTS)) $(addprefix ci-,$(CI_PARTS)); \
 	status=0; \
-	{ $(MAKE) place && $(MAKE) check-floorplan \
-	    && bash tests/xcheck/run_netlist.sh $(RESULTS)/3_3_place.v \
-	    && $(MAKE) early && $(MAKE) equivalence; } || status=1; \
-	wait $$checks || { echo "MISS the sign-off's checks of the RTL and benches failed"; status=1; }; \
-	cat build/ci_signoff_$(REVISION).log; \
+	for part in $(CI_PARTS); do \
+	    echo; \
+	    echo "==== $$part, $$(cat $(CI_LOGS)/$$part.time 2>/dev/null) s"; \
+	    cat $(CI_LOGS)/$$part.log; \
+	done; \
+	echo; \
+	for part in $(CI_PARTS); do \
+	    result=$$(cat $(CI_LOGS)/$$part.status 2>/dev/null); \
+	    if [ "$$result" = 0 ]; then \
+	        echo "pass $$part"; \
+	    else \
+	        echo "MISS $$part failed (exit $${result:-none}), see its log above"; \
+	        status=1; \
+	    fi; \
+	done; \
+	uptime; \
+	echo "CI took $$(( $$(date +%s) - start )) s"; \
 	exit $$status
 
-# A late change has no layout of its own before the final's is routed, so
-# CI runs its tests and the sign-off's checks of its RTL and benches.
-ci-change:
-	@mkdir -p build; \
-	echo "signoff run $(SIGNOFF) $(SIGNOFF_VARS) --only lock,design,bench,coverage,mutants -j 8 (beside the tests)"; \
-	signoff run $(SIGNOFF) $(SIGNOFF_VARS) --only lock,design,bench,coverage,mutants -j 8 \
-	    > build/ci_signoff_$(REVISION).log 2>&1 & checks=$$!; \
+# ci_part PART REVISION TARGET [VARIABLES]: make TARGET for REVISION with its
+# output in the part's log and its exit status beside it. The part itself
+# never fails, so that every other part still runs; the status decides at
+# the end. Each part's make starts without the parallel flags of the make
+# that runs the parts, so that its own steps keep their order.
+define ci_part
+	@start=$$(date +%s); \
+	MAKEFLAGS= $(MAKE) --no-print-directory REVISION=$(2) $(4) $(3) > $(CI_LOGS)/$(1).log 2>&1; \
+	echo $$? > $(CI_LOGS)/$(1).status; \
+	echo $$(( $$(date +%s) - start )) > $(CI_LOGS)/$(1).time
+endef
+
+ci-base-tests:
+	$(call ci_part,base-tests,base,ci-tests)
+ci-base-checks:
+	$(call ci_part,base-checks,base,ci-checks)
+ci-base-route:
+	$(call ci_part,base-route,base,route)
+ci-base-layout: ci-base-route
+	$(call ci_part,base-layout,base,ci-layout)
+
+ci-final-source:
+	$(call ci_part,final-source,final,source)
+ci-final-synth: ci-final-source
+	$(call ci_part,final-synth,final,synth)
+ci-final-tests: ci-final-synth
+	$(call ci_part,final-tests,final,ci-tests)
+ci-final-checks: ci-final-source
+	$(call ci_part,final-checks,final,ci-checks,KEEP_SOURCE=1)
+ci-final-layout: ci-final-tests ci-base-route
+	$(call ci_part,final-layout,final,ci-layout)
+
+ci-final_eco1-source:
+	$(call ci_part,final_eco1-source,final_eco1,source)
+ci-final_eco1-tests: ci-final_eco1-source
+	$(call ci_part,final_eco1-tests,final_eco1,ci-tests)
+ci-final_eco1-checks: ci-final_eco1-source
+	$(call ci_part,final_eco1-checks,final_eco1,ci-checks,KEEP_SOURCE=1)
+
+ci-grade144-source:
+	$(call ci_part,grade144-source,grade144,source)
+ci-grade144-synth: ci-grade144-source
+	$(call ci_part,grade144-synth,grade144,synth)
+ci-grade144-tests: ci-grade144-synth
+	$(call ci_part,grade144-tests,grade144,ci-tests)
+ci-grade144-units: ci-grade144-tests
+	$(call ci_part,grade144-units,grade144,equivalence-units)
+ci-grade144-checks: ci-grade144-source
+	$(call ci_part,grade144-checks,grade144,ci-checks,KEEP_SOURCE=1)
+ci-grade144-layout: ci-grade144-units ci-base-route
+	$(call ci_part,grade144-layout,grade144,ci-layout)
+
+# Every make of a revision writes its source copy first, so this target has
+# nothing left to do.
+source:
+	@echo "$(REVISION) builds from $(DESIGN)"
+
+# The parts of one revision. A late change also runs the four-state reset
+# check of its RTL, since CI makes no netlist of it.
+ci-tests:
+	$(MAKE) test
+ifeq ($(REVISION),final_eco1)
+	bash $(SOURCE)/tests/xcheck/run.sh
+endif
+
+ci-checks:
+	signoff run $(SIGNOFF) $(SIGNOFF_VARS) --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_JOBS)
+
+# The floorplan and scan check, the four-state reset check of the placed
+# netlist, the early sign-off and the equivalence check all run once the
+# design is placed, and the part fails if any one does.
+ci-layout:
+	$(MAKE) place
 	status=0; \
-	$(MAKE) test || status=1; \
-	bash $(SOURCE)/tests/xcheck/run.sh || status=1; \
-	wait $$checks || { echo "MISS the sign-off's checks of the RTL and benches failed"; status=1; }; \
-	cat build/ci_signoff_$(REVISION).log; \
+	$(MAKE) check-floorplan || status=1; \
+	bash tests/xcheck/run_netlist.sh $(RESULTS)/3_3_place.v || status=1; \
+	$(MAKE) early || status=1; \
+	$(MAKE) equivalence || status=1; \
+	exit $$status
+
+# One revision alone, its parts one after another.
+ci-revision:
+	status=0; \
+	$(MAKE) ci-tests || status=1; \
+	$(MAKE) ci-checks || status=1; \
+	$(MAKE) ci-layout || status=1; \
+	exit $$status
+
+ci-change:
+	status=0; \
+	$(MAKE) ci-tests || status=1; \
+	$(MAKE) ci-checks || status=1; \
 	exit $$status
