@@ -92,6 +92,26 @@ define equivalence_unit
 	python3 tools/unit_report.py $(2)/report.json $(1) $(4)
 endef
 
+# equivalence_reference NETLIST FOLDER REFERENCE_RTL REFERENCE_NAME: a
+# synthesized netlist against a reference revision's RTL, with registers free
+# to be moved or renamed (mode settled), so that a register that the
+# revision moved between units is still matched. The clocks are
+# asynchronous, so the pulse rule is off and crossings are searched as far
+# as the checker can.
+REFERENCE_WALL_S := 900
+define equivalence_reference
+	rm -rf $(2) && mkdir -p $(2)/in
+	$(SYNTH_TOOL) ref --top $(TOP) --lib $(STD_SLOW_LIB) --lib $(SRAM_SLOW_LIB) \
+	    -o $(2)/in/reference.v $(3) > $(2)/reference.log 2>&1 \
+	    || { tail -20 $(2)/reference.log; echo "MISS the reference $(4) could not be read"; exit 1; }
+	cp $(1) $(2)/in/net.v
+	sed -e 's|@TOP@|$(TOP)|g' -e 's|@STD@|$(STD_SLOW_LIB)|' -e 's|@SRAM@|$(SRAM_SLOW_LIB)|' \
+	    -e 's|@WALL@|$(REFERENCE_WALL_S)|' -e 's|@THREADS@|$(THREADS)|' tools/equivalence_reference.yaml > $(2)/job.yaml
+	cd $(2) && $(EQUIV_TOOL) --config job.yaml > equivalence.log 2>&1 \
+	    || { tail -3 equivalence.log; echo "MISS the netlist is not proved equal to $(4)'s RTL"; exit 1; }
+	tail -1 $(2)/equivalence.log | sed 's/.*Verdict: /netlist against $(4)'"'"'s RTL: /'
+endef
+
 # handoff_stage SCRIPT LOG CORNER [MODE]: one corner's step of the hand-off
 # views
 define handoff_stage
