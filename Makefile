@@ -537,7 +537,7 @@ UNITS = $(shell sed -n -E 's/^ *([a-z][a-z0-9_]*) +(\#|u_).*/\1/p' $(SOURCE)/rtl
 UNIT_PROOFS = $(addprefix unit-proof-,$(filter-out $(BENCH_UNITS),$(UNITS)))
 .PHONY: equivalence-units $(UNIT_PROOFS)
 
-equivalence-units:
+equivalence-units: $(NETLIST)
 	@test -n "$(UNIT_REFERENCE)" || { echo "MISS units are compared for grade144 alone (REVISION=grade144)"; exit 1; }
 	@mkdir -p $(UNIT_DIR)
 	@bash eco/make_source.sh $(UNIT_DIR)/$(UNIT_REFERENCE) $(UNIT_REFERENCE_PATCHES)
@@ -553,8 +553,15 @@ equivalence-units:
 	echo "files changed from $(UNIT_REFERENCE)'s:$$changed"
 	@status=0; \
 	$(MAKE) --no-print-directory -s -k $(UNIT_PROOFS) || status=1; \
-	echo "covered by the benches, not proved: $(filter $(BENCH_UNITS),$(UNITS)) $(TOP)"; \
+	echo "covered by the benches, not proved unit by unit: $(filter $(BENCH_UNITS),$(UNITS)) $(TOP)"; \
+	$(MAKE) --no-print-directory -s unit-proof-netlist || status=1; \
 	exit $$status
+
+# The whole synthesized netlist against the reference's RTL, with registers
+# free to move, so the units whose registers moved are proved as well.
+.PHONY: unit-proof-netlist
+unit-proof-netlist:
+	$(call equivalence_reference,$(NETLIST),$(UNIT_DIR)/netlist,$(UNIT_REFERENCE_RTL),$(UNIT_REFERENCE))
 
 $(UNIT_PROOFS): unit-proof-%:
 	$(call equivalence_unit,$*,$(UNIT_DIR)/$*,$(UNIT_REFERENCE_RTL),$(UNIT_REFERENCE))
