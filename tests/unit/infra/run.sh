@@ -38,6 +38,10 @@ run_bench fbc_ahb_regs_tb \
   "$RTL/fbc_sync.sv" "$RTL/fbc_reset_sync.sv" "$RTL/fbc_codec_link.sv" "$RTL/fbc_ahb_regs.sv" \
   "$TESTS/fbc_ahb_regs_tb.sv"
 
+run_bench fbc_config_handshake_tb \
+  "$RTL/fbc_sync.sv" "$RTL/fbc_reset_sync.sv" "$RTL/fbc_codec_link.sv" "$RTL/fbc_ahb_regs.sv" \
+  "$TESTS/fbc_config_handshake_tb.sv"
+
 run_bench fbc_sequencing_tb \
   "$RTL/fbc_pkg.sv" "$RTL/fbc_distributor.sv" "$RTL/fbc_ctrl.sv" \
   "$TESTS/fbc_sequencing_tb.sv"
