@@ -4,7 +4,10 @@ Proofs of three mutant survivors
 The sign-off's last mutant draw on the base RTL left four survivors. Three of
 them are proved here to change no port, and the fourth (mutant 19, the
 ``sof_stage[2]`` register of collector lane 1) changes ``pnl_sof`` while
-``pnl_valid`` is low and stays listed.
+``pnl_valid`` is low and stays listed. The draw for the speed grade grade144
+left survivor 9 in the configuration handshake, which no proof covers. A
+unit bench now catches the readings of it that we tried (Survivor 9 of
+grade144, at the end).
 
 Each proof holds a small invariant on one copy of the smallest module that
 contains the mutated logic, with the mutation applied, rather than a miter of
@@ -235,3 +238,225 @@ drives ``pnl_sof`` low where the design drives it high, in runs ``lines1``
 ``pnl_valid`` is low (interface, Panel output), so no test may require either
 value, and the survivor stays. It is not a miss of a target: the draw's
 bars of 85% and 70% are met (27 of 30 and 19 of 20 caught in run 6).
+
+Survivor 9 of grade144
+----------------------
+
+The register bank of grade144 is final_eco1's. The sign-off's draw for the
+grade reports:
+
+.. code-block:: text
+
+   survivor 9 (all): rtl/fbc_ahb_regs.sv:132: u_ahb_regs.config_request inverted in 'if (config_send) begin', in the logic of u_ahb_regs.config_request
+
+The sign-off does not print the exact mutation, only its class (one bit of
+an operator, condition, constant or register, inverted or stuck, or a lost
+reset, in the RTL as Yosys reads it). We tried two readings on a copy of
+grade144's RTL:
+
+* (C) the condition inverted in the logic of ``config_request`` alone,
+  ``config_request <= config_send ? config_request : !config_request``.
+  The request toggles in every ``hclk`` cycle in which no send is due and
+  holds on a send, while ``config_data`` still loads on the send.
+* (D) a reset value of 1 for ``config_request``. After every reset the
+  request differs from the codec side's acknowledge before anything is
+  sent, so the codec side takes the reset word of ``config_data`` (ENABLE 0,
+  2500 lines, base 0) and then the registers' values in a second transfer.
+
+The plain reading, ``config_request`` held on a send, stops every transfer,
+and the top-level testbench fails it in all 12 runs. Which of (C), (D) or
+another mutation the draw made is not known.
+
+Why the top-level testbench misses it
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench sees the handshake only through CONFIG_PENDING and through
+the frames. It polls STATUS until CONFIG_PENDING reads 0, but never checks
+that the bit then stays low, and it does not count transfers.
+
+* Under (C) the codec side takes the held word again at every toggle, which
+  leaves its configuration as it was, and the new word arrives with the
+  next send. CONFIG_PENDING is high in about half of the ``hclk`` cycles
+  (424 of 800 in the new bench), written to or not, and the poll simply
+  goes on until a read sees it low.
+* Under (D) the extra transfer after an ``hresetn`` carries the values that
+  the bank holds anyway. After a codec reset alone it raises ``cfg_valid``,
+  which opens the renderer port, with ENABLE 0 for about ten codec cycles
+  before the registers' values arrive. The specification (Clocks, resets
+  and modes) keeps ``rnd_ready`` low until the codec holds the bank's
+  configuration so that no sof is dropped in that window. The testbench
+  offers a sof only after CONFIG_PENDING has fallen, and the beats that it
+  offers through a codec reset carry none.
+
+The older unit bench of the register bank (``fbc_ahb_regs_tb``) fails (C),
+because it reads STATUS as 0x5 where (C) gives 0xD, and passes (D).
+
+Unit bench of the handshake
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``fbc_config_handshake_tb`` in tests/unit/infra runs in ``make test`` of
+every revision. It drives the register bank through both link reset
+synchronizers, as the top level connects them, and watches the codec side's
+outputs and three handshake wires by hierarchical reference
+(``config_request``, ``config_data``, ``config_ack``). A copy of CTRL,
+LINE_COUNT and FM_BASE in the bench follows the bus. A transfer is a toggle
+of the request, and the codec side takes it when it toggles its
+acknowledge. The bench checks:
+
+* A transfer starts only for a configuration write or a reset not yet sent.
+  It carries the registers' values at its start, and it starts only once
+  the acknowledge of the transfer before has been seen at an ``hclk`` edge.
+* The held word changes only as a transfer starts.
+* The codec side takes each transfer once and nothing that was not sent,
+  and its configuration changes only when it takes one.
+* A write to CTRL, LINE_COUNT or FM_BASE causes exactly one transfer, also
+  when it writes the value already held. A reset causes exactly one.
+  Writes to the other registers cause none. Two or three writes close
+  together cause one or two, because writes made while a transfer is under
+  way are sent with exactly one more.
+* CONFIG_PENDING reads low only while the codec side holds the registers'
+  values, and stays low over 16 further reads with nothing written.
+* After a codec reset alone, an ``hresetn`` alone and both together, each
+  in one of the eight ``hclk`` cycles after a write, the configuration that
+  raises ``cfg_valid`` is the registers' own. This check reads ports only.
+
+The specification gives no bound on the time of a transfer, so the bench
+requires only that CONFIG_PENDING falls within 50 reads (100 ``hclk``
+cycles). The bench checks 135 transfers. It builds in about 8 s and
+simulates in 0.02 s.
+
+Mutations tried
+~~~~~~~~~~~~~~~
+
+Each mutation was applied to a copy of grade144's source
+(``eco/make_source.sh`` with the three patches) by replacing one exact piece
+of text, and the copy's ``tests/unit/infra/run.sh`` and ``tb/run.sh`` were
+run. The new bench prints its first failure:
+
+.. code-block:: text
+
+   (C)  FAIL fbc_config_handshake_tb  BENCH FAIL 2229 errors, first: a transfer started with no write or reset to send
+   (D)  FAIL fbc_config_handshake_tb  BENCH FAIL 33 errors, first: the codec side took 27100000, which was not sent
+
+Under (C) the port-side checks fail too (``power-up: CONFIG_PENDING high
+with nothing written``). Under (D) the port-only check fails in each codec
+reset scene, for example ``CODEC_ALONE reset 0 cycles after a write: the
+first configuration after the reset is 27100000, expected 62915b43``.
+
+The other single-bit changes of ``config_request`` and ``config_send``
+that we tried, and two of the codec side's end of the handshake, gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 12 12 36
+
+   * - mutant
+     - change
+     - top-level runs passed
+     - fbc_ahb_regs_tb
+     - fbc_config_handshake_tb, first failure
+   * - C
+     - condition inverted for ``config_request``
+     - 12 of 12
+     - FAIL
+     - a transfer started with no write or reset to send
+   * - D
+     - ``config_request`` reset to 1
+     - 12 of 12
+     - pass
+     - the codec side took 27100000, which was not sent
+   * - E
+     - ``config_request`` held on a send
+     - 0 of 12
+     - FAIL
+     - power-up: cfg_valid never rose
+   * - F
+     - ``config_request`` without reset
+     - 12 of 12
+     - pass
+     - first configuration after a codec reset is 27100000
+   * - G
+     - ``config_send`` with ``config_busy`` inverted
+     - 0 of 12
+     - FAIL
+     - power-up: cfg_valid never rose
+   * - H
+     - ``config_send`` with ``config_due`` inverted
+     - 0 of 12
+     - FAIL
+     - power-up: cfg_valid never rose
+   * - I
+     - ``config_send`` stuck at 1
+     - 12 of 12
+     - FAIL
+     - a transfer started with no write or reset to send
+   * - J
+     - ``config_send`` stuck at 0
+     - 0 of 12
+     - FAIL
+     - power-up: cfg_valid never rose
+   * - K
+     - ``config_send`` without the ``config_busy`` term
+     - 12 of 12
+     - pass
+     - a transfer started before the acknowledge of the one before could
+       cross
+   * - L
+     - ``config_send`` without the ``config_due`` term
+     - 0 of 12
+     - FAIL
+     - a transfer started with no write or reset to send
+   * - M
+     - ``config_busy`` inverted
+     - 0 of 12
+     - FAIL
+     - power-up: cfg_valid never rose
+   * - N
+     - ``config_due`` reset to 0
+     - 8 of 12
+     - FAIL
+     - power-up: cfg_valid never rose
+   * - O
+     - ``config_due`` kept after a send
+     - 0 of 12
+     - FAIL
+     - a transfer started with no write or reset to send
+   * - P
+     - ``config_data`` loaded when no send is made
+     - 0 of 12
+     - FAIL
+     - a transfer carries 27100000 while the registers hold 67100000
+   * - Q
+     - ``config_data`` reset with ENABLE 1
+     - 12 of 12
+     - pass
+     - pass
+   * - R
+     - ``config_ack`` of fbc_codec_link reset to 1
+     - 12 of 12
+     - pass
+     - the codec side took 27100000, which was not sent
+   * - S
+     - ``config_take`` of fbc_codec_link inverted
+     - 0 of 12
+     - FAIL
+     - the codec configuration changed to 27100000 with no transfer taken
+
+Besides (C) and (D), the top-level testbench passes F, I, K and R in all
+12 runs, and the older unit bench passes F, K and R, so a later draw that
+picks one of them will report another survivor. The new bench fails each
+of them. Q cannot be seen at all, because ``config_data`` is loaded on
+the send before the request first toggles, so its reset value is never
+taken. R and S change ``fbc_codec_link``, outside the line of the draw, but
+act on the same handshake.
+
+On the unchanged RTL, ``tests/unit/infra/run.sh`` passes with the new bench
+for base, final, final_eco1 and grade144 (``PASS fbc_config_handshake_tb``,
+``FIGURE config_transfers_checked 135`` in each), and the three patches
+still apply for final, final_eco1 and grade144.
+
+Survivor 9 stays a survivor of the sign-off's draw, because the sign-off
+counts only the top-level testbench against its mutants. The top-level
+testbench is locked at a release and was not changed. Not covered: the
+bench catches the two readings tried, and we do not know that the draw's
+mutation is one of them.
