@@ -41,3 +41,17 @@ luquillo_fbc-final_eco1,setup_slack_ns,0.429353
 luquillo_fbc-final_eco1,synth_cells,56841
 luquillo_fbc-final_eco1,timed_endpoints,83631
 luquillo_fbc-final_eco1,wire_length_um,4.81212e+06
+luquillo_fbc-grade144,bench_line_cycles,372
+luquillo_fbc-grade144,cell_area_um2,1.69626e+06
+luquillo_fbc-grade144,core_area_um2,4.12373e+06
+luquillo_fbc-grade144,die_area_um2,4.21826e+06
+luquillo_fbc-grade144,excepted_endpoints,11770
+luquillo_fbc-grade144,exceptions,20
+luquillo_fbc-grade144,hold_slack_ns,0.051171
+luquillo_fbc-grade144,max_delays_ns,51.4
+luquillo_fbc-grade144,period_ns,6.2
+luquillo_fbc-grade144,power_mw,98.5246
+luquillo_fbc-grade144,setup_slack_ns,0.07393
+luquillo_fbc-grade144,synth_cells,57278
+luquillo_fbc-grade144,timed_endpoints,83641
+luquillo_fbc-grade144,wire_length_um,4.82932e+06
