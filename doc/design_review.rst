@@ -571,8 +571,9 @@ run 23 is its whole sign-off.
        grade as it runs the final revision, beside the other revisions.
      - The unit proofs and their planted difference (``make
        equivalence-units REVISION=grade144``), the free-register proof of
-       run 22 (15 s) and its planted swap, the benches on the grade, and a
-       timed ``.ci/run`` from a clean clone
+       run 22 (15 s) and its planted swaps, the benches on the grade, and
+       ``.ci/run`` from a clean clone of 09aecab (20.6 minutes on 15
+       cores, every step passing, with a sign-off run beside it)
    * - SG-2
      - Only the final revision is checked for an exact rebuild. The final
        takes only the outline and pins from the base's layout, so a base
@@ -599,14 +600,16 @@ run 23 is its whole sign-off.
        is read by class at each deciding run.
      - Runs 21 and 22 (98.61 and 98.52 mW, registers 55.6, clock tree
        19.7, clock gates 5.3, SRAMs 6.2, other logic 11.6 mW) and the
-       whole run 23
+       whole run 23 on run 22's layout (98.52 mW)
    * - SG-4
      - A release run before the record fails the record check, since
        runs/signoff.csv has no row for the grade.
      - low
      - The whole run with ``--record`` comes first and its row is
        committed, then ``--release`` runs at that commit.
-     - Runs 23 and 23r
+     - Run 23 wrote the grade's row, committed in 3d233af. The release
+       run at that commit cannot pass while the grade's two items are
+       open (runs/run20_speed_grade.rst)
    * - SG-5
      - tb/ is locked, so an assertion for a multicycle path cannot be added
        to the testbench.

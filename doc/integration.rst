@@ -315,7 +315,7 @@ item                           grade144 against the released revisions
 AHB-Lite                       9.0 ns each way, as released
 crossing and reset bounds      one codec cycle, 6.20 ns; ``hresetn`` to the
                                codec side 15.20 ns
-power on the workload          @POWER@ mW at 161.28 MHz (run 23)
+power on the workload          98.52 mW at 161.28 MHz (run 23)
 ID                             0x46424332, as final_eco1
 =============================  ============================================
 
@@ -329,6 +329,13 @@ to the base's within 50 ps at the slow corner (Clock arrival), so the
 controller's clock match is the released one. Software cannot tell the
 grade from final_eco1 by ID, since their function is the same; the chip
 knows which grade it carries.
+
+The grade's timing models are not yet equal to flat timing of its routed
+netlist on the ``hclk`` arcs to ``hrdata``: their minimum arcs are up to
+184 ps earlier and their maximum arcs up to 50 ps later at the slow corner,
+and two ``hwdata[3]`` hold arcs ask 6 ps more than flat timing. The models
+are on the safe side there. A chip that needs that margin times the grade
+flat, from its netlist and SPEF, which the hand-off set holds.
 
 Clock arrival
 ~~~~~~~~~~~~~

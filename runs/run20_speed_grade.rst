@@ -1,10 +1,11 @@
-Runs 20 to 22: sizing and closing the speed grade at 6.20 ns
-============================================================
+Runs 20 to 23: sizing, closing and signing off the speed grade
+==============================================================
 
 The grade ``grade144`` runs the codec clock at 161.28 MHz (6.20 ns) with
 final_eco1's function in the released outline and pins. Run 20 sizes the
 gap on the final revision's released layout, run 21 lays out the grade with
-no RTL change, and run 22 with the one RTL change that run 21 called for.
+no RTL change, run 22 with the one RTL change that run 21 called for, and
+run 23 is the whole sign-off of that layout from a clean clone.
 Timing, power and IR drop are the sign-off's (``signoff run
 signoff/luquillo_fbc_144.toml --only parasitics,timing,power,ir``), the
 clock figures our own checks on the sign-off's slow parasitics. Before any
@@ -152,3 +153,67 @@ layout went to the whole sign-off (run 23) unchanged.
 
 Not run here: DRC, LVS, the benches on the netlist, the hand-off checks and
 faults, which the whole run covers.
+
+Run 23: whole sign-off
+----------------------
+
+``make signoff REVISION=grade144 SIGNOFF_ARGS="--record -j 8"`` from a
+clean clone of d89f701 (2 h 30 min, 1 h 56 min of it in DRC with the kit's
+extra rules). A first start at adb6cd2 stopped after 14 minutes because the
+grade had no rule to build the final revision's layout for its hand-off
+match (fixed in d89f701). The routed DEF is that of run 22 (5e7e03ad), and
+the base and the final revision built on the way have their released
+checksums (dc9dc746, 8c651b1b).
+
+The sign-off passed 30 checks, DRC with the extra rules, LVS, timing,
+power, IR drop, mutants (86.7% of all, 95% of control) and coverage among
+them, and wrote its figures to runs/signoff.csv::
+
+    ERROR faults       17 of 18 items passed, 653 s
+            error handoff_model_wrong_corner: the command fails without the fault:
+            make[1]: *** [Makefile:407: check-handoff-timing] Error 1
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL luquillo_fbc-grade144 (not signed off): 30 passed; failed: faults
+
+Our own checks passed but one: insertion delay, port registers, outline,
+pin sides, test trees, TopMetal2, clock slew at every corner and mode, the
+scan trace and shift of all eight chains, the register check (17,247 flops,
+126 spares, 0 missing), both four-state reset checks, the hand-off
+abstract, the pin match against the final's set (534 pins, 0 misses), the
+clock match against the base (-0.005 ns at slow), and the trial change on a
+codec spare (``spare_south_0_flop_0``, hold +0.392 ns at fast). The
+hand-off timing check failed at every corner on the ``hclk`` arcs to
+``hrdata``::
+
+    MISS slow_1p08V_125C hrdata[2] output_min rise to hclk: model 1.5573 ns, flat 1.7417 ns
+    slow_1p08V_125C output_max largest difference +49.7 ps at hrdata[3] fall
+    slow_1p08V_125C: 1982 model arcs, 1982 flat figures, 10 misses
+    typ_1p20V_25C: 1982 model arcs, 1982 flat figures, 7 misses
+    fast_1p32V_m40C: 1982 model arcs, 1982 flat figures, 6 misses
+
+Two of the ten misses at the slow corner are hold arcs of ``hwdata[3]``,
+where the model asks 5.6 and 5.9 ps more hold than flat timing (bound 5 ps), and
+the rest are ``hrdata`` arcs. The same failure stops the fault
+``handoff_model_wrong_corner``, whose
+clean run is that check at the typical corner. The model is pessimistic
+on both sides (its minimum arcs early, its maximum arcs late), so a chip
+that times the grade's ``hrdata`` with it sees less margin than there is,
+but it is not the model of the layout that the check requires. In the
+timer's own session the earliest of 137 paths to ``hrdata[2]`` at the
+typical corner arrives at 1.105 ns (``u_ahb_regs.irq_enable[2]``), and the
+``hclk`` clock pins span only 0.394 to 0.430 ns, so the model's 0.988 ns
+comes from the model writer, not from a path of the netlist. Three changes
+of the model step were tried at the typical corner, each on the run's
+layout:
+
+* the released 7.44 ns constraints in place of the grade's: the same 7
+  misses, so the grade's budgets are not the cause,
+* the open tool's model writer from the routed DEF: 1,462 misses (arcs
+  left out and setup and hold off by up to 120 ps), so it cannot stand in,
+* the model's side-input transition at 0.05 ns in place of 0.3 ns: the
+  same 7 misses.
+
+The released layouts' models agree with flat timing within 1% at every
+corner, so the difference follows this layout's ``hrdata`` logic. Both
+items stand in signoff/pending. A release run at the record's commit
+(3d233af) fails by rule while they are open.

@@ -45,3 +45,4 @@ run,netlist_cells,stage_reached,wns_ns,tns_ns,hold_ns,overflow_tracks,router_mar
 20,57064,gds,-0.811,-113.2,,0,0,1703910,"sign-off parasitics, grade constraints (timing only)","final's release 1.2 layout at 6.20 ns: 341 endpoints fail, frame-memory merge 177 (-0.811), predictor stages 137 (-0.707), SRAM read 20; none inside the loops"
 21,57101,gds,-0.147,-0.147,0.053,2,0,1700822,"sign-off parasitics slack power ir","grade144 synthesized at 6.20 ns, no RTL change: one endpoint fails, u_ctrl.enc_line_limit to u_distributor.limit_next_line across the die; 98.61 mW"
 22,57290,gds,0.074,0.000,0.051,2,0,1696261,"sign-off parasitics slack power ir","grade144 with the line limit registered in the distributor: setup +0.074 (inside fbc_ctrl), hold +0.051; 98.52 mW; IR 0.114%; insertion 2.688 ns; clock pins at most 0.190 ns"
+23,57278,gds,0.074,0.000,0.051,2,0,1696261,sign-off whole run,"SIGNOFF FAIL at d89f701, grade144: 30 checks passed (DRC extra rules, LVS, timing, 98.52 mW, IR 0.114%); faults 17/18, the hand-off timing model of hrdata off flat timing by up to 184 ps (open); every other own check passed"
