@@ -637,10 +637,12 @@ run 23 is its whole sign-off.
      - The grade's synthesized netlist is proved equal to final_eco1's RTL
        with free registers, which takes the moved register into account
        and needs no bench.
-     - Run 22: equivalent in 15 s; with the Q outputs of
-       ``u_ctrl.war_done[9]`` and ``u_ctrl.war_lines[9]`` swapped, no
-       relation was found (inconclusive after 814 s, which fails the
-       check)
+     - ``make equivalence-units REVISION=grade144``: equivalent in 15 s.
+       With the registers behind ``pnl_data[0]`` and ``pnl_data[1]``
+       swapped it is NOT-EQUIVALENT (74 s); with the Q outputs of
+       ``u_ctrl.war_done[9]`` and ``u_ctrl.war_lines[9]`` swapped no
+       relation was found (no answer after 814 s, which fails the target
+       but gives no counterexample)
    * - SV-3
      - The plan's utilization figure for the grade (50%) disagrees with the
        areas in the plan's own sections, which give about 53.8% with the
