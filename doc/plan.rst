@@ -1232,8 +1232,10 @@ Units whose registers are unchanged (every unit but fbc_ctrl,
 fbc_distributor and the top) are proved equal to final_eco1's by the
 equivalence checker, RTL against RTL. The two changed units and the top
 are covered by the top-level testbench, the unit bench of the frame
-sequencing and the model, which pass unchanged on the grade. The grade
-adds no multicycle path or other timing exception.
+sequencing and the model, which pass unchanged on the grade, and the
+grade's synthesized netlist is proved equal to final_eco1's RTL with its
+registers free to move, which matches the moved register by function. The
+grade adds no multicycle path or other timing exception.
 
 Layout
 ~~~~~~
