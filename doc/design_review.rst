@@ -607,9 +607,10 @@ run 23 is its whole sign-off.
      - low
      - The whole run with ``--record`` comes first and its row is
        committed, then ``--release`` runs at that commit.
-     - Run 23 wrote the grade's row, committed in 3d233af. The release
-       run at that commit cannot pass while the grade's two items are
-       open (runs/run20_speed_grade.rst)
+     - Run 23 wrote the grade's row, committed in 3d233af, and the
+       release run 23r at that commit passed its record check (16 of 16);
+       it failed on the open hand-off item alone
+       (runs/run20_speed_grade.rst)
    * - SG-5
      - tb/ is locked, so an assertion for a multicycle path cannot be added
        to the testbench.

@@ -215,5 +215,15 @@ layout:
 
 The released layouts' models agree with flat timing within 1% at every
 corner, so the difference follows this layout's ``hrdata`` logic. Both
-items stand in signoff/pending. A release run at the record's commit
-(3d233af) fails by rule while they are open.
+items stand in signoff/pending.
+
+The release run 23r at the record's commit 3d233af, on the same layout
+(``signoff run signoff/luquillo_fbc_144.toml ... --release -j 8``, 45
+minutes), passed 31 checks, the record among them (16 of 16 figures within
+the release bars of run 23's), and failed on the open fault::
+
+    ERROR faults       17 of 18 items passed, 623 s
+            error handoff_model_wrong_corner: the command fails without the fault: ...
+            [open: the hand-off timing check fails on the grade's clean layout ...]
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF FAIL luquillo_fbc-grade144 (not signed off): 31 passed; failed: faults

@@ -46,3 +46,4 @@ run,netlist_cells,stage_reached,wns_ns,tns_ns,hold_ns,overflow_tracks,router_mar
 21,57101,gds,-0.147,-0.147,0.053,2,0,1700822,"sign-off parasitics slack power ir","grade144 synthesized at 6.20 ns, no RTL change: one endpoint fails, u_ctrl.enc_line_limit to u_distributor.limit_next_line across the die; 98.61 mW"
 22,57290,gds,0.074,0.000,0.051,2,0,1696261,"sign-off parasitics slack power ir","grade144 with the line limit registered in the distributor: setup +0.074 (inside fbc_ctrl), hold +0.051; 98.52 mW; IR 0.114%; insertion 2.688 ns; clock pins at most 0.190 ns"
 23,57278,gds,0.074,0.000,0.051,2,0,1696261,sign-off whole run,"SIGNOFF FAIL at d89f701, grade144: 30 checks passed (DRC extra rules, LVS, timing, 98.52 mW, IR 0.114%); faults 17/18, the hand-off timing model of hrdata off flat timing by up to 184 ps (open); every other own check passed"
+23r,57278,gds,0.074,0.000,0.051,2,0,1696261,sign-off release run,"SIGNOFF FAIL at 3d233af, grade144: 31 checks passed, record 16/16; faults 17/18 on the open hand-off timing item"
