@@ -202,7 +202,7 @@ but it is not the model of the layout that the check requires. In the
 timer's own session the earliest of 137 paths to ``hrdata[2]`` at the
 typical corner arrives at 1.105 ns (``u_ahb_regs.irq_enable[2]``), and the
 ``hclk`` clock pins span only 0.394 to 0.430 ns, so the model's 0.988 ns
-comes from the model writer, not from a path of the netlist. Three changes
+comes from the model writer, not from a path of the netlist. Four changes
 of the model step were tried at the typical corner, each on the run's
 layout:
 
@@ -211,7 +211,9 @@ layout:
 * the open tool's model writer from the routed DEF: 1,462 misses (arcs
   left out and setup and hold off by up to 120 ps), so it cannot stand in,
 * the model's side-input transition at 0.05 ns in place of 0.3 ns: the
-  same 7 misses.
+  same 7 misses, and with no transition limit 21 misses,
+* the model written from the routed netlist linked from Liberty alone, as
+  the check reads it, in place of the database: the same 7 misses.
 
 The released layouts' models agree with flat timing within 1% at every
 corner, so the difference follows this layout's ``hrdata`` logic. Both
