@@ -5,6 +5,9 @@ IMAGE_TOOL := openroad
 EQUIV_TOOL := eqcheck
 EQUIV_WALL_S := 1200
 THREADS := 8
+# Read by the hand-off steps and checks: the timer reads gates as the
+# sign-off's timer does (see timing_hook.tcl).
+TIMING_HOOK := tools/timing_hook.tcl
 
 STD_SLOW_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAM_SLOW_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
@@ -116,7 +119,7 @@ endef
 # views
 define handoff_stage
 	mkdir -p $(RESULTS)/handoff $(REPORTS)
-	RESULTS=$(RESULTS) REPORTS=$(REPORTS) CORNER=$(3) MODE=$(4) \
+	RESULTS=$(RESULTS) REPORTS=$(REPORTS) CORNER=$(3) MODE=$(4) TIMING_HOOK=$(TIMING_HOOK) \
 	    $(LAYOUT_TOOL) -exit $(1) > $(REPORTS)/$(2).log 2>&1 \
 	    || { tail -20 $(REPORTS)/$(2).log; exit 1; }
 endef
@@ -124,7 +127,7 @@ endef
 # handoff_check SCRIPT LOG CORNER: flat timing of the routed netlist at one
 # corner, for the comparison with the timing model
 define handoff_check
-	RESULTS=$(RESULTS) REPORTS=$(REPORTS) CORNER=$(3) \
+	RESULTS=$(RESULTS) REPORTS=$(REPORTS) CORNER=$(3) TIMING_HOOK=$(TIMING_HOOK) \
 	    $(LAYOUT_TOOL) -exit $(1) > $(REPORTS)/$(2).log 2>&1
 endef
 
