@@ -173,7 +173,7 @@ $(STAMPS)/gds.sum: $(RESULTS)/6_final.def flow/gds.py FORCE
 $(STAMPS)/handoff_views.sum: $(RESULTS)/6_final.odb flow/handoff_views.tcl flow/handoff_abstract.py flow/settings.tcl FORCE
 	$(stamp)
 $(STAMPS)/handoff_%.sum: $(RESULTS)/6_final.odb $(HANDOFF)/$(TOP)_%.spef flow/handoff_corner.tcl flow/handoff_constraints.tcl \
-    flow/handoff_liberty.tcl flow/settings.tcl $(FUNC_SDC) $(SHIFT_SDC) FORCE
+    flow/handoff_liberty.tcl flow/settings.tcl $(TIMING_HOOK) $(FUNC_SDC) $(SHIFT_SDC) FORCE
 	$(stamp)
 
 # SYNTHESIS

@@ -1,5 +1,9 @@
 source flow/settings.tcl
 source flow/handoff_corner.tcl
+# The timer's reading of gates whose inputs carry one signal is set as the
+# sign-off's timer reads them, by the hook that the build names (the
+# hand-off timing section of the tools' README). The step fails without it.
+source $::env(TIMING_HOOK)
 set reports $::env(REPORTS)
 set netlist $handoff/${design}.v
 set parasitics $handoff/${design}_${corner}.spef
