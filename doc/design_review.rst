@@ -17,7 +17,7 @@ followed, and runs 17 to 19 the whole sign-off of the base, the final
 revision and final_eco1 from clean clones. SG-1 to SG-5 come from a reading
 of the speed grade job (grade144 at 161.28 MHz), and SV-1 to SV-5 from the
 review of its plan. Runs 20 to 22 size and close the grade's layout, and
-run 23 is its whole sign-off.
+runs 23 and 24 are its whole sign-off.
 
 .. list-table::
    :header-rows: 1
@@ -609,7 +609,8 @@ run 23 is its whole sign-off.
        committed, then ``--release`` runs at that commit.
      - Run 23 wrote the grade's row, committed in 3d233af, and the
        release run 23r at that commit passed its record check (16 of 16);
-       it failed on the open hand-off item alone
+       it failed on the open hand-off item alone. Run 24 wrote the same
+       figures, and the release run 24r at 2c7d421 passed
        (runs/run20_speed_grade.rst)
    * - SG-5
      - tb/ is locked, so an assertion for a multicycle path cannot be added

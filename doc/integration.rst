@@ -330,12 +330,8 @@ controller's clock match is the released one. Software cannot tell the
 grade from final_eco1 by ID, since their function is the same; the chip
 knows which grade it carries.
 
-The grade's timing models are not yet equal to flat timing of its routed
-netlist on the ``hclk`` arcs to ``hrdata``: their minimum arcs are up to
-184 ps earlier and their maximum arcs up to 50 ps later at the slow corner,
-and two ``hwdata[3]`` hold arcs ask 6 ps more than flat timing. The models
-are on the safe side there. A chip that needs that margin times the grade
-flat, from its netlist and SPEF, which the hand-off set holds.
+The grade's timing models agree with flat timing of its routed netlist at
+every corner within 6.5 ps (run 24; runs/run20_speed_grade.rst).
 
 Clock arrival
 ~~~~~~~~~~~~~
@@ -380,6 +376,13 @@ Using the timing model
   that an sg13g2_buf_4 gives at one of our pins (0.15 ns at ``hclk``, slow
   corner). Setup at an input is written with every other input at 0.3 ns,
   which puts at most 2 ps on it against sharper edges.
+* Where two inputs of one gate carry the same signal, each is timed on
+  its own, as the sign-off's timer times them; a timer that takes them as
+  switching together asks more hold at some inputs. For grade144 that is
+  up to 33 ps at ``hready``, ``hsel`` and ``htrans[1]`` at the slow corner
+  (run 24). The release 1.1 and 1.2 models were written the other way, so
+  they ask up to 39 ps more hold there than the sign-off's reading of the
+  final revision (runs/run20_speed_grade.rst, Run 24).
 * The model cannot carry exceptions with ``-to``. The chip must keep the
   bounds between ``codec_clk`` and ``hclk`` (7.44 ns, ignoring latency),
   the bound of 16.44 ns from ``hresetn`` to ``codec_clk`` and the hold false
@@ -409,5 +412,6 @@ they differ by over 50 ps at the slow corner or a port register of either
 lies over 0.3 ns off its own revision's mean.
 
 In runs 17 to 19 every check of the set passes at every corner for all
-three revisions, and the outline, pins and pin table of the final revision
-equal the base's and those of final_eco1 the final's.
+three revisions, and in run 24 for grade144. The outline, pins and pin
+table of the final revision equal the base's, and those of final_eco1 and
+grade144 the final's.

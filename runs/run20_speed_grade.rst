@@ -1,11 +1,13 @@
-Runs 20 to 23: sizing, closing and signing off the speed grade
+Runs 20 to 24: sizing, closing and signing off the speed grade
 ==============================================================
 
 The grade ``grade144`` runs the codec clock at 161.28 MHz (6.20 ns) with
 final_eco1's function in the released outline and pins. Run 20 sizes the
 gap on the final revision's released layout, run 21 lays out the grade with
 no RTL change, run 22 with the one RTL change that run 21 called for, and
-run 23 is the whole sign-off of that layout from a clean clone.
+run 23 is the whole sign-off of that layout from a clean clone. Run 24
+repeats it once the hand-off model and its check read gates as the
+sign-off's timer does.
 Timing, power and IR drop are the sign-off's (``signoff run
 signoff/luquillo_fbc_144.toml --only parasitics,timing,power,ir``), the
 clock figures our own checks on the sign-off's slow parasitics. Before any
@@ -229,3 +231,81 @@ the release bars of run 23's), and failed on the open fault::
             [open: the hand-off timing check fails on the grade's clean layout ...]
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF FAIL luquillo_fbc-grade144 (not signed off): 31 passed; failed: faults
+
+Run 24: the hand-off model read as the sign-off reads it
+---------------------------------------------------------
+
+Run 23's difference came from how the layout tool's timer reads a gate
+whose inputs carry one signal. By default it times them as switching
+together; the sign-off's timer, OpenSTA, times each input arc on its own.
+On run 23's layout (all at the slow corner):
+
+* The model writer, with the default, flagged ``hrdata[0]`` to
+  ``hrdata[17]`` as lying behind such inputs, and gave ``hrdata[2]`` a
+  minimum rise of 1.5573 ns. The layout tool's own flat timing, and
+  OpenSTA's report_checks on the same netlist, SPEF and constraints, give
+  1.7417 ns (``u_ahb_regs.irq_enable[2]`` through an a22oi and a nand4),
+  with either reading. A top level that instantiates the model reads
+  1.5573 ns, so the model, not the check's reading of it, holds the
+  difference.
+* The default also moved flat timing away from the sign-off's: hold at
+  ``hready`` (fall) had 0.7660 ns of slack in the layout tool's flat
+  timing and 0.7994 ns in OpenSTA's.
+* With each input timed on its own, the layout tool gives 0.7993 ns there
+  (0.9210 against OpenSTA's 0.9209 ns at the rising edge), and the model
+  agrees with flat timing at every corner: the largest difference is
+  +6.5 ps on an ``hrdata`` maximum arc at slow, 0 misses in 1,982 arcs at
+  each corner.
+
+The hand-off model step and the check's flat timing now source the build's
+timing hook (tools/README.rst, Hand-off timing), which sets that reading,
+and the model step reruns when the hook changes (c2c35c5). The release 1.2
+model of the final revision, written with the default, was held to the new
+flat timing of its layout (8c651b1b): it fails with 18, 6 and 6 misses at
+slow, typical and fast, every one a hold arc that asks more than the
+sign-off's reading, up to 38.6, 24.4 and 16.1 ps at ``hready``, ``hsel``
+and ``htrans[1]`` and 5 to 7 ps at some ``haddr`` and ``hwdata`` bits at
+slow; its setup and output arcs agree within 3 ps. Rebuilt now, that model
+follows the new reading and passes with 0 misses at each corner. The grade's run 23 models ask up to 33.4,
+20.5 and 14.3 ps more hold at ``hready`` and ``hsel`` than the new flat
+timing of the same layout.
+
+``make signoff REVISION=grade144 SIGNOFF_ARGS="--record -j 8"`` from a
+clean clone of 2c7d421 (2 h 33 min, 1 h 59 min of it in DRC with the kit's
+extra rules) rebuilt the same layout (DEF 5e7e03ad), the base and the final
+revision on the way with their released checksums, and signed it off::
+
+    PASS  drc          3 of 3 items passed, 7130 s
+    PASS  faults       18 of 18 items passed, 626 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS luquillo_fbc-grade144: 31 passed; not applicable: rebuilt, levels, record
+
+The 14 figures equal run 23's, so runs/signoff.csv did not change. Every
+own check passed, the hand-off timing check among them::
+
+    slow_1p08V_125C: 1982 model arcs, 1982 flat figures, 0 misses
+    typ_1p20V_25C: 1982 model arcs, 1982 flat figures, 0 misses
+    fast_1p32V_m40C: 1982 model arcs, 1982 flat figures, 0 misses
+    clock match of the grade144 against the base: 0 misses
+
+with the largest differences +6.5 ps (slow), +3.7 ps (typical) and
++2.4 ps (fast), all on ``hrdata`` maximum arcs. The other own checks gave
+run 23's figures: the trial change on ``spare_south_0_flop_0`` (hold
++0.392 ns at fast), the register check, eight scan chains of 225 to 2,419
+flops, both four-state reset checks (3 and 5 passed), the clock match
+(-0.005 ns at slow). Timing, power, IR drop and the clock figures are those
+of the README's release 1.3 table, from the same layout.
+
+The release run 24r at the same commit on the same layout (``signoff run
+signoff/luquillo_fbc_144.toml ... --release -j 8``, 35 minutes) passed
+every check::
+
+    PASS  faults       18 of 18 items passed, 616 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS luquillo_fbc-grade144: 32 passed; not applicable: rebuilt, levels
+
+A clean clone of 2c7d421 rebuilt the released layouts with their checksums
+(``make check-released``: dc9dc746, 8c651b1b, 4c9dcbec), and the hand-off
+timing check of the base, the final revision and final_eco1, with their
+models rebuilt in that clone, passed at every corner with 0 misses.
+

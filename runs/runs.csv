@@ -47,3 +47,5 @@ run,netlist_cells,stage_reached,wns_ns,tns_ns,hold_ns,overflow_tracks,router_mar
 22,57290,gds,0.074,0.000,0.051,2,0,1696261,"sign-off parasitics slack power ir","grade144 with the line limit registered in the distributor: setup +0.074 (inside fbc_ctrl), hold +0.051; 98.52 mW; IR 0.114%; insertion 2.688 ns; clock pins at most 0.190 ns"
 23,57278,gds,0.074,0.000,0.051,2,0,1696261,sign-off whole run,"SIGNOFF FAIL at d89f701, grade144: 30 checks passed (DRC extra rules, LVS, timing, 98.52 mW, IR 0.114%); faults 17/18, the hand-off timing model of hrdata off flat timing by up to 184 ps (open); every other own check passed"
 23r,57278,gds,0.074,0.000,0.051,2,0,1696261,sign-off release run,"SIGNOFF FAIL at 3d233af, grade144: 31 checks passed, record 16/16; faults 17/18 on the open hand-off timing item"
+24,57278,gds,0.074,0.000,0.051,2,0,1696261,sign-off whole run,"SIGNOFF PASS at 2c7d421, grade144: 31 checks passed, faults 18/18; the hand-off model and its check read gates as the sign-off's timer does, 0 misses at each corner; same layout and figures as run 23"
+24r,57278,gds,0.074,0.000,0.051,2,0,1696261,sign-off release run,"SIGNOFF PASS at 2c7d421, grade144: 32 checks passed, record 16/16, faults 18/18"
