@@ -573,7 +573,9 @@ runs 23 and 24 are its whole sign-off.
        equivalence-units REVISION=grade144``), the free-register proof of
        run 22 (15 s) and its planted swaps, the benches on the grade, and
        ``.ci/run`` from a clean clone of 09aecab (20.6 minutes on 15
-       cores, every step passing, with a sign-off run beside it)
+       cores, every step passing, with a sign-off run beside it) and of
+       82d7787 (16.8 minutes on an otherwise idle machine, every step
+       passing)
    * - SG-2
      - Only the final revision is checked for an exact rebuild. The final
        takes only the outline and pins from the base's layout, so a base
