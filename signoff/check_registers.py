@@ -74,7 +74,7 @@ def rtl_registers(design_path, liberty_paths):
         with open(f"{work}/rtl.ys", "w") as handle:
             handle.write(script + "\n")
         try:
-            run = subprocess.run(["yosys", "-m", "slang", "-q", "-l", f"{work}/yosys.log", "-s", f"{work}/rtl.ys"],
+            run = subprocess.run(["yosys", "-q", "-l", f"{work}/yosys.log", "-s", f"{work}/rtl.ys"],
                                  capture_output=True, text=True)
         except FileNotFoundError:
             fail("yosys is not installed, so the RTL cannot be elaborated")
