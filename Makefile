@@ -530,7 +530,8 @@ endif
 # registers the grade changes, which the benches cover. The reference is a
 # copy of final_eco1's source of its own, because final_eco1's copy is
 # written again by every make of that revision. A unit is read at the
-# parameter values it declares, which are those that the top gives it.
+# parameter values it declares, which check-unit-parameters holds to those
+# that the design gives it.
 UNIT_DIR = $(abspath $(shell readlink -f $(BUILD)))/units
 UNIT_REFERENCE_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(UNIT_DIR)/$(UNIT_REFERENCE).json"))["files"]))')
 UNITS = $(shell sed -n -E 's/^ *([a-z][a-z0-9_]*) +(\#|u_).*/\1/p' $(SOURCE)/rtl/$(TOP).sv | sort -u)
@@ -552,10 +553,30 @@ equivalence-units: $(NETLIST)
 	echo "files identical to $(UNIT_REFERENCE)'s:$$identical"; \
 	echo "files changed from $(UNIT_REFERENCE)'s:$$changed"
 	@status=0; \
+	$(MAKE) --no-print-directory -s check-unit-parameters || status=1; \
 	$(MAKE) --no-print-directory -s -k $(UNIT_PROOFS) || status=1; \
 	echo "covered by the benches, not proved unit by unit: $(filter $(BENCH_UNITS),$(UNITS)) $(TOP)"; \
 	$(MAKE) --no-print-directory -s unit-proof-netlist || status=1; \
 	exit $$status
+
+# The unit proofs read each unit at the parameter values that it declares,
+# so they stand for the design only where every instance of a proved unit
+# has those values. The check is then run on a copy in which the
+# collector declares 4 engines while the top passes 3, and must fail there.
+UNIT_PARAMETER_CHECK = python3 signoff/check_unit_parameters.py
+PROVED_UNITS = $(filter-out $(BENCH_UNITS),$(UNITS))
+.PHONY: check-unit-parameters
+check-unit-parameters:
+	$(UNIT_PARAMETER_CHECK) $(DESIGN) $(STD_SLOW_LIB) $(SRAM_SLOW_LIB) -- $(PROVED_UNITS)
+	@rm -rf $(UNIT_DIR)/planted_parameter
+	@python3 tests/faults/unit_parameter.py $(DESIGN) $(UNIT_DIR)/planted_parameter
+	@out=$$($(UNIT_PARAMETER_CHECK) $(UNIT_DIR)/planted_parameter/design.json $(STD_SLOW_LIB) $(SRAM_SLOW_LIB) \
+	    -- $(PROVED_UNITS) 2>&1); rc=$$?; \
+	if [ $$rc -eq 1 ] && echo "$$out" | grep -q '^MISS u_collector (fbc_collector): ENGINES is 3, declared 4$$'; then \
+	    echo "planted parameter: caught (u_collector ENGINES is 3, declared 4)"; \
+	else \
+	    echo "$$out" | tail -5; echo "MISS the planted parameter was not caught (exit $$rc)"; exit 1; \
+	fi
 
 # The whole synthesized netlist against the reference's RTL, with registers
 # free to move, so the units whose registers moved are proved as well.

@@ -570,7 +570,9 @@ runs 23 and 24 are its whole sign-off.
        final_eco1's RTL with registers left free to move. CI runs the
        grade as it runs the final revision, beside the other revisions.
      - The unit proofs and their planted difference (``make
-       equivalence-units REVISION=grade144``), the free-register proof of
+       equivalence-units REVISION=grade144``), with the check that each
+       proved unit gets its declared parameter values and its planted
+       miss, the free-register proof of
        run 22 (15 s) and its planted swaps, the benches on the grade, and
        ``.ci/run`` from a clean clone of 09aecab (20.6 minutes on 15
        cores, every step passing, with a sign-off run beside it) and of
