@@ -22,17 +22,18 @@
    "goal": {
 --- a/rtl/fbc_ctrl.sv
 +++ b/rtl/fbc_ctrl.sv
-@@ -14,7 +14,8 @@
+@@ -14,7 +14,9 @@
    input  logic               frame_request,
    output logic               frame_grant,
    output logic [11:0]        enc_frame_lines,
 -  output logic [11:0]        enc_line_limit,
 +  output logic [11:0]        war_lines,      // lines that the encoder frame may overwrite
 +  output logic [11:0]        war_done,       // of those, lines that the decoder has read
++  output logic               war_moved,      // the encoder frame has another base
    input  logic               enc_frame_end,
    input  logic               beat_dropped,
    input  logic               sof_ignored,
-@@ -53,8 +54,6 @@
+@@ -53,8 +55,6 @@
    output logic [3:0]         sof_errors
  );
  
@@ -41,16 +42,17 @@
    // LINE EVENTS
    // The line-done pulses come from the north strip and are registered here
    // before they reach the counts. A line then counts as written or returned a
-@@ -251,8 +250,6 @@
-   // A starting encoder frame waits on the decoder frame already in progress,
-   // never on one that starts in the same cycle.
+@@ -253,9 +253,6 @@
+   // addresses when both frames have the same base, so an encoder frame at
+   // another base waits until that decoder frame has received every line.
    logic [11:0] war_skip;
 -  logic [11:0] war_lines;
 -  logic [11:0] war_done;
+-  logic        war_moved;
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -270,17 +267,6 @@
+@@ -275,19 +272,6 @@
      end
    end
  
@@ -60,8 +62,10 @@
 -  always_ff @(posedge clk or negedge rst_n) begin
 -    if (!rst_n) begin
 -      enc_line_limit <= ALL_LINES;
+-    end else if (war_done == war_lines) begin
+-      enc_line_limit <= ALL_LINES;
 -    end else begin
--      enc_line_limit <= (war_done == war_lines) ? ALL_LINES : war_done;
+-      enc_line_limit <= war_moved ? 12'd0 : war_done;
 -    end
 -  end
 -
@@ -70,17 +74,18 @@
    // counted a cycle later, from a register.
 --- a/rtl/fbc_distributor.sv
 +++ b/rtl/fbc_distributor.sv
-@@ -27,7 +27,8 @@
+@@ -27,7 +27,9 @@
    output logic                     frame_request,
    input  logic                     frame_grant,
    input  logic [11:0]              frame_lines,
 -  input  logic [11:0]              line_limit,
 +  input  logic [11:0]              war_lines,      // lines that the frame may overwrite
 +  input  logic [11:0]              war_done,       // of those, lines already read
++  input  logic                     war_moved,      // the frame has another base than the decoder's
    output logic                     frame_end,
    output logic                     beat_dropped,
    output logic                     sof_ignored,
-@@ -35,6 +36,7 @@
+@@ -35,6 +37,7 @@
  );
  
    localparam int DEPTH = 2;
@@ -88,7 +93,7 @@
    localparam logic [8:0] LAST_PIXEL = 9'(SEGMENT_PIXELS - 1);
  
    // PIN REGISTERS
-@@ -136,6 +138,7 @@
+@@ -136,6 +139,7 @@
    logic        frame_last;
    logic        line_open;
    logic        line_waits;
@@ -96,7 +101,7 @@
    logic        limit_this_line;  // line < limit, a cycle old
    logic        limit_next_line;  // line + 1 < limit, a cycle old
    logic        line_stepped;
-@@ -191,6 +194,18 @@
+@@ -191,6 +195,20 @@
    end
  
    // LINE LIMIT
@@ -107,8 +112,10 @@
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      line_limit <= ALL_LINES;
++    end else if (war_done == war_lines) begin
++      line_limit <= ALL_LINES;
 +    end else begin
-+      line_limit <= (war_done == war_lines) ? ALL_LINES : war_done;
++      line_limit <= war_moved ? 12'd0 : war_done;
 +    end
 +  end
 +
@@ -117,63 +124,67 @@
    // a cycle late and the compare adds one more, which is safe because the
 --- a/rtl/luquillo_fbc.sv
 +++ b/rtl/luquillo_fbc.sv
-@@ -134,7 +134,8 @@
+@@ -137,7 +137,9 @@
    logic                     frame_request;
    logic                     frame_grant;
    logic [11:0]              enc_frame_lines;
 -  logic [11:0]              enc_line_limit;
 +  logic [11:0]              war_lines;
 +  logic [11:0]              war_done;
++  logic                     war_moved;
    logic                     enc_frame_end;
    logic                     beat_dropped;
    logic                     sof_ignored;
-@@ -185,7 +186,8 @@
+@@ -188,7 +190,9 @@
      .frame_request      (frame_request),
      .frame_grant        (frame_grant),
      .enc_frame_lines    (enc_frame_lines),
 -    .enc_line_limit     (enc_line_limit),
 +    .war_lines          (war_lines),
 +    .war_done           (war_done),
++    .war_moved          (war_moved),
      .enc_frame_end      (enc_frame_end),
      .beat_dropped       (beat_dropped),
      .sof_ignored        (sof_ignored),
-@@ -237,7 +239,8 @@
+@@ -240,7 +244,9 @@
      .frame_request (frame_request),
      .frame_grant   (frame_grant),
      .frame_lines   (enc_frame_lines),
 -    .line_limit    (enc_line_limit),
 +    .war_lines     (war_lines),
 +    .war_done      (war_done),
++    .war_moved     (war_moved),
      .frame_end     (enc_frame_end),
      .beat_dropped  (beat_dropped),
      .sof_ignored   (sof_ignored),
 --- a/tests/unit/infra/fbc_sequencing_tb.sv
 +++ b/tests/unit/infra/fbc_sequencing_tb.sv
-@@ -29,7 +29,8 @@
+@@ -29,7 +29,9 @@
    logic                     frame_request;
    logic                     frame_grant;
    logic [11:0]              enc_frame_lines;
 -  logic [11:0]              enc_line_limit;
 +  logic [11:0]              war_lines;
 +  logic [11:0]              war_done;
++  logic                     war_moved;
    logic                     enc_frame_end;
    logic                     beat_dropped;
    logic                     sof_ignored;
-@@ -65,7 +66,7 @@
+@@ -65,7 +67,7 @@
      .pix_valid(pix_valid), .pix_data(pix_data), .pix_sol(pix_sol), .pix_sof(pix_sof),
      .lane_load(lane_load), .enc_room(enc_room),
      .input_open(1'b1), .frame_enable(cfg_enable), .frame_request(frame_request), .frame_grant(frame_grant),
 -    .frame_lines(enc_frame_lines), .line_limit(enc_line_limit),
-+    .frame_lines(enc_frame_lines), .war_lines(war_lines), .war_done(war_done),
++    .frame_lines(enc_frame_lines), .war_lines(war_lines), .war_done(war_done), .war_moved(war_moved),
      .frame_end(enc_frame_end), .beat_dropped(beat_dropped), .sof_ignored(sof_ignored), .line_held(line_held)
    );
  
-@@ -73,7 +74,7 @@
+@@ -73,7 +75,7 @@
      .clk(clk), .rst_n(rst_n),
      .cfg_enable(cfg_enable), .cfg_line_count(cfg_line_count), .cfg_fm_base(cfg_fm_base),
      .frame_request(frame_request), .frame_grant(frame_grant),
 -    .enc_frame_lines(enc_frame_lines), .enc_line_limit(enc_line_limit),
-+    .enc_frame_lines(enc_frame_lines), .war_lines(war_lines), .war_done(war_done),
++    .enc_frame_lines(enc_frame_lines), .war_lines(war_lines), .war_done(war_done), .war_moved(war_moved),
      .enc_frame_end(enc_frame_end), .beat_dropped(beat_dropped), .sof_ignored(sof_ignored), .line_held(line_held),
      .enc_frame_base(enc_frame_base), .wr_line_done(wr_line_done), .wr_line_done_first(1'b0),
      .rd_frame_start(rd_frame_start), .rd_frame_base(rd_frame_base), .rd_frame_lines(rd_frame_lines),

@@ -249,20 +249,25 @@ module fbc_ctrl #(
 
   // WRITE AFTER READ
   // A starting encoder frame waits on the decoder frame already in progress,
-  // never on one that starts in the same cycle.
+  // never on one that starts in the same cycle. Line numbers only match
+  // addresses when both frames have the same base, so an encoder frame at
+  // another base waits until that decoder frame has received every line.
   logic [11:0] war_skip;
   logic [11:0] war_lines;
   logic [11:0] war_done;
+  logic        war_moved;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       war_skip <= '0;
       war_lines <= '0;
       war_done <= '0;
+      war_moved <= 1'b0;
     end else if (enc_start) begin
       war_skip <= read_tail_seen;
       war_lines <= read_lines;
       war_done <= read_done_seen;
+      war_moved <= (cfg_fm_base != rd_frame_base);
     end else if (read_line_done && war_skip != 12'd0) begin
       war_skip <= war_skip - 12'd1;
     end else if (read_line_done && war_done != war_lines) begin
@@ -276,8 +281,10 @@ module fbc_ctrl #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       enc_line_limit <= ALL_LINES;
+    end else if (war_done == war_lines) begin
+      enc_line_limit <= ALL_LINES;
     end else begin
-      enc_line_limit <= (war_done == war_lines) ? ALL_LINES : war_done;
+      enc_line_limit <= war_moved ? 12'd0 : war_done;
     end
   end
 

@@ -57,33 +57,36 @@ module luquillo_fbc
   assign scan_out = '0;
 
   // RESETS
-  // The crossings are reset by either port reset, released in each domain.
+  // Each end of the crossings is reset by either port reset. The domain's own
+  // reset clears it at once, while the other domain's reset is sampled by the
+  // synchronizer, so that its end clears at a clock edge and never part-way
+  // through a cycle of a clock that keeps running.
   logic codec_reset_n;
-  logic link_reset_n;
   logic codec_link_reset_n;
   logic host_link_reset_n;
 
-  assign link_reset_n = codec_rst_n && hresetn;
-
   fbc_reset_sync u_codec_reset_sync (
-    .clk       (codec_clk),
-    .rst_n_in  (codec_rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (codec_reset_n)
+    .clk           (codec_clk),
+    .rst_n_in      (codec_rst_n),
+    .sync_rst_n_in (1'b1),
+    .test_mode     (test_mode),
+    .rst_n_out     (codec_reset_n)
   );
 
   fbc_reset_sync u_codec_link_reset_sync (
-    .clk       (codec_clk),
-    .rst_n_in  (link_reset_n),
-    .test_mode (test_mode),
-    .rst_n_out (codec_link_reset_n)
+    .clk           (codec_clk),
+    .rst_n_in      (codec_rst_n),
+    .sync_rst_n_in (hresetn),
+    .test_mode     (test_mode),
+    .rst_n_out     (codec_link_reset_n)
   );
 
   fbc_reset_sync u_host_link_reset_sync (
-    .clk       (hclk),
-    .rst_n_in  (link_reset_n),
-    .test_mode (test_mode),
-    .rst_n_out (host_link_reset_n)
+    .clk           (hclk),
+    .rst_n_in      (hresetn),
+    .sync_rst_n_in (codec_rst_n),
+    .test_mode     (test_mode),
+    .rst_n_out     (host_link_reset_n)
   );
 
   // REGISTER BANK

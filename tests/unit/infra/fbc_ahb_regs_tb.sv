@@ -12,24 +12,23 @@ module fbc_ahb_regs_tb;
   // RESETS
   logic hresetn = 1'b0;
   logic codec_rst_n = 1'b0;
-  logic link_reset_n;
   logic host_link_reset_n;
   logic codec_link_reset_n;
 
-  assign link_reset_n = hresetn && codec_rst_n;
-
   fbc_reset_sync u_host_link_reset_sync (
-    .clk       (hclk),
-    .rst_n_in  (link_reset_n),
-    .test_mode (1'b0),
-    .rst_n_out (host_link_reset_n)
+    .clk           (hclk),
+    .rst_n_in      (hresetn),
+    .sync_rst_n_in (codec_rst_n),
+    .test_mode     (1'b0),
+    .rst_n_out     (host_link_reset_n)
   );
 
   fbc_reset_sync u_codec_link_reset_sync (
-    .clk       (codec_clk),
-    .rst_n_in  (link_reset_n),
-    .test_mode (1'b0),
-    .rst_n_out (codec_link_reset_n)
+    .clk           (codec_clk),
+    .rst_n_in      (codec_rst_n),
+    .sync_rst_n_in (hresetn),
+    .test_mode     (1'b0),
+    .rst_n_out     (codec_link_reset_n)
   );
 
   // BUS AND STATUS
