@@ -45,15 +45,23 @@ reason = "scan shift drives the register resets from the pins through the test_m
 [[crossing]]
 scheme = "reset"
 from = ["codec_rst_n"]
+to = ["u_codec_reset_sync.*", "u_codec_link_reset_sync.*"]
 modes = ["func"]
-reason = "asserts asynchronously and is released through the two-stage reset synchronizers in both domains"
+reason = "clears the codec domain's reset synchronizers at once and is released through their two stages"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
+from = ["codec_rst_n"]
+to = ["u_host_link_reset_sync.*"]
+modes = ["func"]
+reason = "asserts and releases the register bank's end of the crossings through both stages of its reset synchronizer, so at an hclk edge"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["hresetn"]
 to = ["u_codec_link_reset_sync.*"]
 modes = ["func"]
-reason = "the register bank's reset reaches the codec domain only through the link reset synchronizer"
+reason = "asserts and releases the codec's end of the crossings through both stages of its reset synchronizer, so at a codec_clk edge"
 
 [[crossing]]
 scheme = "synchroniser"
