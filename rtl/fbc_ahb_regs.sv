@@ -109,6 +109,7 @@ module fbc_ahb_regs (
   logic        config_ack_sync;
   logic        config_busy;
   logic        config_due;
+  logic        config_armed;
   logic        config_send;
   logic [30:0] config_data;
 
@@ -120,19 +121,28 @@ module fbc_ahb_regs (
   );
 
   assign config_busy = (config_request != config_ack_sync);
-  assign config_send = config_due && !config_busy;
+  assign config_send = config_armed && config_due && !config_busy;
 
   always_ff @(posedge hclk or negedge host_link_rst_n) begin
     if (!host_link_rst_n) begin
       config_request <= 1'b0;
       config_due <= 1'b1;
-      config_data <= {1'b0, MAX_LINES, 18'd0};
+      config_armed <= 1'b0;
     end else begin
+      config_armed <= 1'b1;
       config_due <= config_write || (config_due && !config_send);
       if (config_send) begin
         config_request <= !config_request;
-        config_data <= {ctrl_enable, line_count, fm_base};
       end
+    end
+  end
+
+  // The data has no reset and is loaded only out of reset, so that hresetn
+  // cannot change a word that the codec may be taking before its own end of
+  // the link is reset, two codec cycles later.
+  always_ff @(posedge hclk) begin
+    if (config_send) begin
+      config_data <= {ctrl_enable, line_count, fm_base};
     end
   end
 

@@ -53,6 +53,8 @@ module fbc_codec_link (
   // STATUS SENDER
   // A new snapshot is held as soon as the register bank has taken the last one.
   logic status_ack_sync;
+  logic status_armed;
+  logic status_send;
 
   fbc_sync u_status_ack_sync (
     .clk   (clk),
@@ -61,12 +63,25 @@ module fbc_codec_link (
     .q     (status_ack_sync)
   );
 
+  assign status_send = status_armed && (status_request == status_ack_sync);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status_request <= 1'b0;
-      status_data <= '0;
-    end else if (status_request == status_ack_sync) begin
-      status_request <= !status_request;
+      status_armed <= 1'b0;
+    end else begin
+      status_armed <= 1'b1;
+      if (status_send) begin
+        status_request <= !status_request;
+      end
+    end
+  end
+
+  // The data has no reset and is loaded only out of reset, so that
+  // codec_rst_n cannot change a snapshot that the register bank may be
+  // taking before its own end of the link is reset, two hclk cycles later.
+  always_ff @(posedge clk) begin
+    if (status_send) begin
       status_data <= status_live;
     end
   end
