@@ -156,7 +156,8 @@ protocol. It must:
   returned stops the decoders.
 
 The line time of 448 cycles is met with both request channels ready in
-every cycle and a read latency of 16 cycles. The block accepts stalls on
+every cycle, a read latency of 16 cycles and frames of three or more lines
+(interface, Renderer and panel). The block accepts stalls on
 either channel at any time without loss, but they lengthen the line.
 
 Scan

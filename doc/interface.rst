@@ -158,23 +158,29 @@ bits       content
 
 A line is 360 beats, pixel 0 first. There is no line marker, because the
 codec counts beats. A renderer frame is ``LINE_COUNT`` lines, and
-``rnd_sof`` is high on its first beat and low on every other. An encoder
-frame starts when a beat with ``rnd_sof`` is accepted while no encoder frame
-is in progress and ``ENABLE`` is 1. It ends with its
-``LINE_COUNT`` x 360th beat.
+``rnd_sof`` is high on its first beat and low on every other. Renderer beats
+pass through a two-beat input buffer, where a beat waits after its transfer
+while beats ahead of it are held. An encoder frame starts when a beat with
+``rnd_sof`` reaches the head of that buffer while no encoder frame is in
+progress and ``ENABLE`` is 1. It ends with its ``LINE_COUNT`` x 360th beat.
 
 The panel stream has the same beat format. A decoder frame has the line
 count of the encoder frame that wrote the region it shows, and ``pnl_sof``
 is high on its first beat only. Decoder frames run back to back while
 ``ENABLE`` is 1 and the region holds a frame, so the panel sets the frame
-rate with ``pnl_ready``. A new frame reaches the panel in the decoder frame
-that follows its encoder frame, and the last frame is shown again for as
+rate with ``pnl_ready``. A decoder frame shows the newest encoder frame that
+started before it or in the same cycle. A new frame therefore reaches the
+panel in the decoder frame that follows its encoder frame, unless a later
+encoder frame has started by then, and the last frame is shown again for as
 long as no new one arrives.
 
 Both directions keep up with a line of 448 cycles. With ``rnd_valid``,
-``pnl_ready``, ``fm_wr_ready`` and ``fm_rd_ready`` high in every cycle and a
-read latency of 16 cycles, every line takes at most 448 ``codec_clk``
-cycles in steady state in each direction, frame boundaries included.
+``pnl_ready``, ``fm_wr_ready`` and ``fm_rd_ready`` high in every cycle, a
+read latency of 16 cycles and ``LINE_COUNT`` 3 or more, every line takes at
+most 448 ``codec_clk`` cycles in steady state in each direction, frame
+boundaries included. Frames of one or two lines wait at every frame start
+for the decoder frame in progress, and a line then takes up to two periods
+(896 cycles).
 
 Frame memory
 ------------
@@ -220,8 +226,9 @@ The register bank takes an access at a rising edge of ``hclk`` at which
 transfer. IDLE and BUSY transfers and cycles with ``hsel`` low do nothing.
 A write takes ``hwdata`` in the data phase that follows, and a read drives
 ``hrdata`` in its data phase. A read whose address phase is the data phase
-of a write to the same register returns the written value. The block has no
-``hburst``, ``hprot`` or ``hmastlock`` port, and serves a burst beat by beat.
+of a write to the same register returns the register's value after the
+write. The block has no ``hburst``, ``hprot`` or ``hmastlock`` port, and
+serves a burst beat by beat.
 
 Registers
 ---------
@@ -230,24 +237,29 @@ The register bank is an AHB-Lite slave on ``hclk``. Registers are 32 bits
 wide at word addresses (``haddr[11:2]``). Every access completes with no
 wait state and an OKAY response. Accesses of any ``hsize`` act as word
 accesses. Unmapped addresses read as 0 and ignore writes. Bits not listed
-read as 0.
+read as 0 and ignore writes.
 
 =======  ============  ======  ==========  ==============================================
 offset   name          access  reset       fields
 =======  ============  ======  ==========  ==============================================
 0x000    CTRL          RW      0x0         [0] ENABLE: frames may start
-0x004    LINE_COUNT    RW      0x9C4       [11:0] lines a frame, 1 to 2500; a write of
-                                           another value is ignored
+0x004    LINE_COUNT    RW      0x9C4       [11:0] lines a frame, 1 to 2500. A write whose
+                                           bits [11:0] hold another value leaves the
+                                           register unchanged
 0x008    FM_BASE       RW      0x0         [17:0] frame-memory word address of line 0
 0x00C    IRQ_STATUS    RW1C    0x0         [0] ENC_FRAME_DONE, [1] DEC_FRAME_DONE,
                                            [2] SOF_ERROR; a 1 written clears the bit
 0x010    IRQ_ENABLE    RW      0x0         [2:0] enables of the IRQ_STATUS bits
-0x014    STATUS        RO      0x0         [0] ENC_ACTIVE, [1] DEC_ACTIVE,
+0x014    STATUS        RO      0x8         [0] ENC_ACTIVE, [1] DEC_ACTIVE,
                                            [2] REGION_VALID, [3] CONFIG_PENDING
 0x018    ENC_FRAMES    RO      0x0         [15:0] encoder frames ended, wraps
 0x01C    DEC_FRAMES    RO      0x0         [15:0] decoder frames ended, wraps
 0x020    WAIT_COUNT    RO      0x0         [15:0] lines held by the frame interlock,
-                                           saturates
+                                           saturates. A line counts once if its first
+                                           renderer beat waits for write after read,
+                                           and once if the decoder frame has received
+                                           every line that it may read and waits for
+                                           it under read after write
 0x024    DROP_COUNT    RO      0x0         [15:0] renderer beats discarded outside a
                                            frame, saturates
 0x028    ID            RO      0x46424331  [31:0] block identifier
@@ -255,16 +267,31 @@ offset   name          access  reset       fields
 
 * ``irq`` is high while any bit of ``IRQ_STATUS & IRQ_ENABLE`` is set.
 * CTRL, LINE_COUNT and FM_BASE reach the codec domain through the
-  configuration handshake. CONFIG_PENDING is high from a write of one of
-  them until the codec domain has received the new values. At each encoder
-  frame start the codec takes the LINE_COUNT and FM_BASE it received last,
-  and at each frame start in either direction it takes ENABLE.
+  configuration handshake. CONFIG_PENDING is high from the data phase of
+  any write to one of them, even one that changes no value, so a STATUS
+  read whose address phase is that data phase reads it as 1. The codec holds the written values, and
+  CONFIG_PENDING falls, at most 8 ``hclk`` cycles after the end of the
+  write's data phase, unless further writes to these registers follow. At
+  each encoder frame start the codec takes the LINE_COUNT and FM_BASE it
+  received last, and at each frame start in either direction it takes
+  ENABLE.
+* ENC_ACTIVE is high from the start of an encoder frame to its last beat.
+  DEC_ACTIVE is high while a decoder frame is in progress. A decoder frame
+  ends, for DEC_ACTIVE, DEC_FRAMES and the start of the next one, when it
+  issues its last read request inside the block. Up to two of its requests
+  can then still wait for their transfer on the read channel, and its last
+  panel beats are still to come. REGION_VALID is set when the first encoder
+  frame after a codec reset starts.
 * STATUS and the counters are a snapshot from the codec domain, renewed
-  continuously, a few ``hclk`` cycles old. They are cleared by a codec reset.
+  continuously and at most 8 ``hclk`` cycles old at the end of a read's
+  data phase. They are cleared by a codec reset.
   ENC_FRAME_DONE and DEC_FRAME_DONE are set when a new snapshot's
   ENC_FRAMES or DEC_FRAMES differs from the previous one. SOF_ERROR is set
   when the snapshot's count of ignored sof beats (four bits, wrapping)
   changes.
+* A renderer beat is counted in DROP_COUNT, or in the count of ignored sof
+  beats, when the codec takes it from its input buffer, not at its
+  transfer.
 * In a cycle in which a write to IRQ_STATUS clears a bit and an event sets
   it, the bit stays set.
 
@@ -318,14 +345,15 @@ after write) are those of the specification (Frame sequencing).
    * - A read and a write of one frame-memory word
      - They are never requested in the same cycle, and the frame sequencing
        rules decide which comes first. Under write after read the read's
-       word has come back before the beats that the write is made from are
-       accepted. Under read after write the read is requested after the
-       write's transfer, and the controller returns the written data.
+       word has come back before the write is requested. Under read after
+       write the read is requested after the write's transfer, and the
+       controller returns the written data.
    * - An encoder frame starts while a decoder frame is in progress
-     - The encoder frame overwrites the region under write after read.
-       ``rnd_ready`` is held low at the start of a line that the decoder
-       frame has not yet received in full. The next decoder frame shows the
-       new frame under read after write.
+     - The encoder frame overwrites the region under write after read. Of a
+       line that the decoder frame has not yet received in full, at most two
+       beats are taken, and ``rnd_ready`` is then held low until the decoder
+       frame has received it. The next decoder frame follows the newest
+       encoder frame under read after write.
    * - A decoder frame starts while an encoder frame is in progress
      - The decoder frame follows the encoder frame under read after write.
        No read of a line is requested before all 87 words of that line have
@@ -358,25 +386,30 @@ after write) are those of the specification (Frame sequencing).
        one.
    * - LINE_COUNT or FM_BASE differs between two encoder frames
      - A decoder frame uses the line count and base of the encoder frame
-       that wrote its region. The sequencing rules compare line numbers, so
-       where a new FM_BASE puts a line of the new frame on a word that the
-       decoder frame in progress has still to read at another line number,
-       that decoder frame can show words of the new frame. Its pixels are
-       then not specified, but it ends after its full line count, and every
-       later decoder frame is whole. To avoid this, FM_BASE is changed only
-       while ENABLE is 0 and no frame is in progress.
+       that wrote its region, and every decoder frame shows one encoder
+       frame whole after FM_BASE changes. An encoder frame whose FM_BASE
+       differs from that of the decoder frame in progress writes no word
+       until that decoder frame has received every line. The renderer
+       stream takes at most two beats of its line 0 and is then held until
+       the decoder frame in progress has received its last line, which is
+       at most that frame's line count times 448 ``codec_clk`` cycles with
+       ``pnl_ready`` and ``fm_rd_ready`` high.
    * - A write to IRQ_STATUS in the ``hclk`` cycle in which an event sets
        the same bit
      - The bit stays set (Registers).
    * - An AHB read in the data phase of a write to the same register
-     - The read returns the written value (AHB-Lite port).
+     - The read returns the register's value after the write (AHB-Lite
+       port).
 
 Resets
 ------
 
 ``codec_rst_n`` clears the codec domain and ``hresetn`` clears the register
 bank. Either one also clears both ends of every crossing between the two
-clocks. Register values survive a codec reset. The minimum length of each
+clocks: its own domain's end as it falls, and the other domain's end just
+after the second rising edge of that domain's clock that follows the fall
+(the third where the synchronizer's first stage resolves late). Register
+values survive a codec reset. The minimum length of each
 reset is 60 ns, and the two can be asserted alone or together, in any order
 and at any time. No port accepts a transfer while the logic behind it is in
 reset. A codec reset withdraws any valid that the block has raised, which is
@@ -392,11 +425,13 @@ the one case in which a valid falls without a transfer.
      - ``hresetn`` alone
    * - renderer
      - ``rnd_ready`` is low.
-     - ``rnd_ready`` rises once the release has passed the codec's reset
-       synchronizer. Beats are then handled as outside a frame until a beat
-       with ``rnd_sof`` starts one.
-     - The encoder frame in progress runs to its end. No frame starts until
-       ENABLE is written 1 again, and beats are discarded meanwhile.
+     - ``rnd_ready`` rises once the resent configuration has arrived
+       (below). Beats are then handled as outside a frame until a beat with
+       ``rnd_sof`` starts one.
+     - ``rnd_ready`` falls at the third ``codec_clk`` edge after the fall
+       (see below). The encoder frame in progress waits for the resent
+       configuration and then runs to its end. No frame starts until ENABLE
+       is written 1 again, and beats are discarded meanwhile.
    * - panel
      - ``pnl_valid`` is low, and the decoder frame in progress is abandoned.
      - ``pnl_valid`` stays low until the first encoder frame starts. The
@@ -415,7 +450,10 @@ the one case in which a valid falls without a transfer.
        Reads resume with the next decoder frame.
      - As for the panel.
    * - AHB-Lite
-     - Accesses are served. STATUS flags 0 to 2 and the counters read 0.
+     - Accesses are served. From the end of the second ``hclk`` cycle
+       after the fall (the third where the synchronizer resolves late),
+       STATUS flags 0 to 2 and the counters read 0 and CONFIG_PENDING
+       reads 1.
      - STATUS flags 0 to 2 and the counters read 0 until the first snapshot
        after the reset arrives.
      - While ``hresetn`` is low, ``hreadyout`` is high, ``hresp`` is OKAY,
@@ -429,12 +467,25 @@ Once both domains are out of reset the register bank sends its whole
 configuration again. CONFIG_PENDING is high from the reset until the codec
 domain has received it. The codec uses the reset values meanwhile, and
 ``rnd_ready`` stays low until the configuration has arrived, so no beat is
-taken in that window. An ``hresetn`` alone sets the codec's configuration
-to the reset values as soon as ``hresetn`` falls. Frames in progress then
-run to their end with the values they took at their start, and no new frame
-starts until ENABLE is written 1 again. The frame start samples ENABLE one
-cycle after the sof beat is taken, so a sof taken in the last codec cycle
-before ``hresetn`` falls is discarded and counted in DROP_COUNT. No IRQ_STATUS bit is set by a reset or by the first snapshot after one.
+taken in that window. No IRQ_STATUS bit is set by a reset or by the first
+snapshot after one.
+
+An ``hresetn`` alone reaches the codec at a ``codec_clk`` edge. Counting
+the first rising edge of ``codec_clk`` after ``hresetn`` falls as edge 1,
+the codec holds the reset configuration from just after edge 2, or edge 3
+where the synchronizer's first stage resolves late:
+
+* A sof beat that is at the head of the input buffer in the cycle that
+  ends at edge 2 or earlier (with an empty buffer, a sof transferred at
+  edge 1 or earlier) starts its frame with the configuration that the
+  codec held. A sof that reaches the head later is discarded and counted
+  in DROP_COUNT.
+* ``rnd_ready`` is low from just after edge 3 until the resent
+  configuration has arrived, so a beat is still taken at edges 1 to 3.
+* Frames in progress run to their end with the values they took at their
+  start, and no new frame starts until ENABLE is written 1 again.
+
+Each of these moves one edge later where the synchronizer resolves late.
 
 A peer that is reset on its own is seen by the block only through valid and
 ready. A renderer that starts again in mid-frame is handled as a sof inside

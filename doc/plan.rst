@@ -376,12 +376,15 @@ Frame sequencing
 There is one frame region. Decoder frames run back to back, each showing
 what the region holds. An encoder frame overwrites the region line by line
 while the current decoder frame still reads it, and the next decoder frame
-shows the new frame. Two rules keep every decoder frame to one encoder
+shows the newest frame. Two rules keep every decoder frame to one encoder
 frame:
 
 * **Write after read.** An encoder frame that starts while decoder frame
-  ``D`` is in progress accepts the renderer beats of line ``y`` only after
+  ``D`` is in progress codes the renderer beats of line ``y`` only after
   ``D`` has received all 87 words of its line ``y`` (or ``D`` has ended).
+  Line numbers stand for the same words only when both frames have the
+  same FM_BASE, so an encoder frame with another base codes nothing until
+  ``D`` has received every line.
 * **Read after write.** The decoder frame that follows an encoder frame
   requests line ``y`` only after all 87 words of line ``y`` of that encoder
   frame have been accepted on the write channel (or the encoder frame has
@@ -392,22 +395,26 @@ The rules give the following sequence:
 * After a codec reset the region holds no frame and no decoder frame runs.
   The first encoder frame starts a decoder frame in the same cycle, which
   follows it by the read-after-write rule.
-* An encoder frame starts when a beat with ``rnd_sof`` is accepted while no
-  encoder frame is in progress and ``ENABLE`` is 1. It ends when its
-  ``LINE_COUNT`` x 360th beat is accepted.
+* An encoder frame starts when a beat with ``rnd_sof`` reaches the head of
+  the distributor's input buffer while no encoder frame is in progress and
+  ``ENABLE`` is 1. It ends when its ``LINE_COUNT`` x 360th beat is sent to
+  the encoders.
 * Once the region holds a frame, a decoder frame starts when the previous
-  one has requested its last word and ``ENABLE`` is 1. It uses the line
-  count of the encoder frame that wrote the region.
+  one has issued its last read request to the split's request stage and
+  ``ENABLE`` is 1. It uses the line count of the encoder frame that wrote
+  the region.
 * Outside an encoder frame, beats without ``rnd_sof`` are accepted and
   discarded (counted in ``DROP_COUNT``), so a renderer that was cut off by
   a codec reset recovers at its next sof. Inside a frame, ``rnd_sof`` on any
   beat but the first is ignored and sets ``SOF_ERROR``.
-* Each line for which either rule held its side is counted in
-  ``WAIT_COUNT``.
+* The waits of both rules are counted in ``WAIT_COUNT`` (interface,
+  Registers).
 
-With the renderer and the panel at the same line rate the encoder trails
-the decoder within a frame and leads it in the next, so neither side loses
-a line at the frame boundary.
+With the renderer and the panel at the same line rate and frames of three
+or more lines, the encoder trails the decoder within a frame and leads it
+in the next, so neither side loses a line at the frame boundary. Frames of
+one or two lines wait at every frame start for the other direction
+(interface, Renderer and panel).
 
 Line buffers
 ------------
@@ -545,23 +552,29 @@ hclk       hclk        20 ns    40 ns    fbc_ahb_regs
   data, and a status snapshot comes back the same way. Interrupt events are
   found in the hclk domain by comparing a snapshot's frame counters with
   the previous snapshot's.
-* ``codec_rst_n`` asserts asynchronously and releases through
-  fbc_reset_sync on ``codec_clk``. ``hresetn`` is released synchronously to
+* ``codec_rst_n`` asserts asynchronously in the codec domain and releases
+  through fbc_reset_sync on ``codec_clk``. ``hresetn`` is released synchronously to
   ``hclk`` by the system, as AMBA requires, so the register bank takes it
   directly, with recovery and removal timed. ``test_mode`` bypasses the
   synchronizers.
 * ``codec_rst_n`` alone clears the codec domain: frames, counters, FIFOs,
   the region-valid flag and the outstanding reads. Register values survive
   it. ``hresetn`` alone clears the register bank. Either reset also clears
-  both ends of every crossing (the two resets are combined and synchronized
-  into each domain for that logic), because a toggle handshake reset on one
-  side only gets out of step. Once both domains are out of reset the
-  register bank sends its whole configuration again.
+  both ends of every crossing, because a toggle handshake reset on one
+  side only gets out of step. Each end's reset synchronizer is cleared at
+  once by its own domain's reset and samples the other domain's reset
+  through both stages, so the other reset clears that end at a clock edge
+  and never part-way through a cycle of a clock that keeps running. The
+  handshakes' data registers have no reset and load only out of reset, so
+  a word in flight stays whole until the receiving end has been reset.
+  Once both domains are out of reset the register bank sends its whole
+  configuration again.
 * Minimum reset length is 60 ns (three ``hclk`` cycles) for each reset,
   which covers the two-stage release in each domain.
-* After either reset ``rnd_ready`` stays low until the codec domain holds
-  the register bank's configuration again, so that a sof is never dropped
-  for want of ``ENABLE`` in the few cycles of the resend.
+* ``rnd_ready`` is low from either reset until the codec domain holds the
+  register bank's configuration again, so that a sof is never dropped for
+  want of ``ENABLE`` in the few cycles of the resend. The cycles after
+  ``hresetn`` falls are given in the interface (Resets).
 * No port accepts a transfer while the logic behind it is in reset:
   ``rnd_ready``, ``fm_wr_valid``, ``fm_rd_valid`` and ``pnl_valid`` are low
   during a codec reset. The AHB-Lite port answers an access in the first
