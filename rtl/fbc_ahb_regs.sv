@@ -3,7 +3,7 @@ module fbc_ahb_regs (
   // HOST SIDE
   input  logic        hclk,
   input  logic        hresetn,
-  input  logic        host_link_rst_n,   // both resets, released on hclk
+  input  logic        host_link_rst_n,     // either reset, released on hclk
   input  logic        hsel,
   input  logic [11:0] haddr,
   input  logic [1:0]  htrans,
@@ -17,7 +17,8 @@ module fbc_ahb_regs (
 
   // CODEC SIDE
   input  logic        codec_clk,
-  input  logic        codec_link_rst_n,  // both resets, released on codec_clk
+  input  logic        codec_link_rst_n,    // codec reset, released on codec_clk
+  input  logic        codec_link_clear_n,  // hresetn, synchronized to codec_clk
   output logic        cfg_valid,
   output logic        cfg_enable,
   output logic [11:0] cfg_line_count,
@@ -139,7 +140,7 @@ module fbc_ahb_regs (
 
   // The data has no reset and is loaded only out of reset, so that hresetn
   // cannot change a word that the codec may be taking before its own end of
-  // the link is reset, two codec cycles later.
+  // the link is cleared, at the third codec_clk edge after hresetn falls.
   always_ff @(posedge hclk) begin
     if (config_send) begin
       config_data <= {ctrl_enable, line_count, fm_base};
@@ -257,6 +258,7 @@ module fbc_ahb_regs (
   fbc_codec_link u_codec_link (
     .clk            (codec_clk),
     .rst_n          (codec_link_rst_n),
+    .clear_n        (codec_link_clear_n),
     .config_request (config_request),
     .config_data    (config_data),
     .config_ack     (config_ack),

@@ -2,6 +2,7 @@
 module fbc_codec_link (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        clear_n,        // synchronous, from the register bank's reset
 
   // CONFIGURATION
   input  logic        config_request,
@@ -41,6 +42,12 @@ module fbc_codec_link (
       cfg_enable <= 1'b0;
       cfg_line_count <= DEFAULT_LINE_COUNT;
       cfg_fm_base <= '0;
+    end else if (!clear_n) begin
+      config_ack <= 1'b0;
+      cfg_valid <= 1'b0;
+      cfg_enable <= 1'b0;
+      cfg_line_count <= DEFAULT_LINE_COUNT;
+      cfg_fm_base <= '0;
     end else if (config_take) begin
       config_ack <= config_request_sync;
       cfg_valid <= 1'b1;
@@ -69,6 +76,9 @@ module fbc_codec_link (
     if (!rst_n) begin
       status_request <= 1'b0;
       status_armed <= 1'b0;
+    end else if (!clear_n) begin
+      status_request <= 1'b0;
+      status_armed <= 1'b0;
     end else begin
       status_armed <= 1'b1;
       if (status_send) begin
@@ -79,7 +89,7 @@ module fbc_codec_link (
 
   // The data has no reset and is loaded only out of reset, so that
   // codec_rst_n cannot change a snapshot that the register bank may be
-  // taking before its own end of the link is reset, two hclk cycles later.
+  // taking before its own end of the link is reset, two hclk edges later.
   always_ff @(posedge clk) begin
     if (status_send) begin
       status_data <= status_live;

@@ -57,12 +57,14 @@ module luquillo_fbc
   assign scan_out = '0;
 
   // RESETS
-  // Each end of the crossings is reset by either port reset. The domain's own
-  // reset clears it at once, while the other domain's reset is sampled by the
-  // synchronizer, so that its end clears at a clock edge and never part-way
-  // through a cycle of a clock that keeps running.
+  // Each port reset clears its own domain and its own end of the crossings at
+  // once, and reaches the other domain only through a synchronizer, so that
+  // the other end is cleared at a clock edge of its own clock. The register
+  // bank's end is cleared through its registers' clear pins. The codec's end
+  // is cleared through its registers' inputs, because the codec's paths from
+  // the configuration leave no room for the clear pins' delay.
   logic codec_reset_n;
-  logic codec_link_reset_n;
+  logic codec_link_clear_n;
   logic host_link_reset_n;
 
   fbc_reset_sync u_codec_reset_sync (
@@ -73,12 +75,11 @@ module luquillo_fbc
     .rst_n_out     (codec_reset_n)
   );
 
-  fbc_reset_sync u_codec_link_reset_sync (
-    .clk           (codec_clk),
-    .rst_n_in      (codec_rst_n),
-    .sync_rst_n_in (hresetn),
-    .test_mode     (test_mode),
-    .rst_n_out     (codec_link_reset_n)
+  fbc_sync u_bus_reset_sync (
+    .clk   (codec_clk),
+    .rst_n (codec_reset_n),
+    .d     (hresetn),
+    .q     (codec_link_clear_n)
   );
 
   fbc_reset_sync u_host_link_reset_sync (
@@ -104,33 +105,34 @@ module luquillo_fbc
   logic [3:0]  sof_errors;
 
   fbc_ahb_regs u_ahb_regs (
-    .hclk             (hclk),
-    .hresetn          (hresetn),
-    .host_link_rst_n  (host_link_reset_n),
-    .hsel             (hsel),
-    .haddr            (haddr),
-    .htrans           (htrans),
-    .hwrite           (hwrite),
-    .hwdata           (hwdata),
-    .hready           (hready),
-    .hreadyout        (hreadyout),
-    .hresp            (hresp),
-    .hrdata           (hrdata),
-    .irq              (irq),
-    .codec_clk        (codec_clk),
-    .codec_link_rst_n (codec_link_reset_n),
-    .cfg_valid        (cfg_valid),
-    .cfg_enable       (cfg_enable),
-    .cfg_line_count   (cfg_line_count),
-    .cfg_fm_base      (cfg_fm_base),
-    .enc_active       (enc_active),
-    .dec_active       (dec_active),
-    .region_valid     (region_valid),
-    .enc_frames       (enc_frames),
-    .dec_frames       (dec_frames),
-    .wait_count       (wait_count),
-    .drop_count       (drop_count),
-    .sof_errors       (sof_errors)
+    .hclk               (hclk),
+    .hresetn            (hresetn),
+    .host_link_rst_n    (host_link_reset_n),
+    .hsel               (hsel),
+    .haddr              (haddr),
+    .htrans             (htrans),
+    .hwrite             (hwrite),
+    .hwdata             (hwdata),
+    .hready             (hready),
+    .hreadyout          (hreadyout),
+    .hresp              (hresp),
+    .hrdata             (hrdata),
+    .irq                (irq),
+    .codec_clk          (codec_clk),
+    .codec_link_rst_n   (codec_reset_n),
+    .codec_link_clear_n (codec_link_clear_n),
+    .cfg_valid          (cfg_valid),
+    .cfg_enable         (cfg_enable),
+    .cfg_line_count     (cfg_line_count),
+    .cfg_fm_base        (cfg_fm_base),
+    .enc_active         (enc_active),
+    .dec_active         (dec_active),
+    .region_valid       (region_valid),
+    .enc_frames         (enc_frames),
+    .dec_frames         (dec_frames),
+    .wait_count         (wait_count),
+    .drop_count         (drop_count),
+    .sof_errors         (sof_errors)
   );
 
   // CONTROL

@@ -14,6 +14,7 @@ module fbc_ahb_regs_tb;
   logic codec_rst_n = 1'b0;
   logic host_link_reset_n;
   logic codec_link_reset_n;
+  logic codec_link_clear_n;
 
   fbc_reset_sync u_host_link_reset_sync (
     .clk           (hclk),
@@ -23,12 +24,19 @@ module fbc_ahb_regs_tb;
     .rst_n_out     (host_link_reset_n)
   );
 
-  fbc_reset_sync u_codec_link_reset_sync (
+  fbc_reset_sync u_codec_reset_sync (
     .clk           (codec_clk),
     .rst_n_in      (codec_rst_n),
-    .sync_rst_n_in (hresetn),
+    .sync_rst_n_in (1'b1),
     .test_mode     (1'b0),
     .rst_n_out     (codec_link_reset_n)
+  );
+
+  fbc_sync u_bus_reset_sync (
+    .clk   (codec_clk),
+    .rst_n (codec_link_reset_n),
+    .d     (hresetn),
+    .q     (codec_link_clear_n)
   );
 
   // BUS AND STATUS
@@ -70,6 +78,7 @@ module fbc_ahb_regs_tb;
     .irq              (irq),
     .codec_clk        (codec_clk),
     .codec_link_rst_n (codec_link_reset_n),
+    .codec_link_clear_n (codec_link_clear_n),
     .cfg_valid        (cfg_valid),
     .cfg_enable       (cfg_enable),
     .cfg_line_count   (cfg_line_count),

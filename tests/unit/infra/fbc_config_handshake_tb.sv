@@ -23,6 +23,7 @@ module fbc_config_handshake_tb;
   logic codec_rst_n = 1'b0;
   logic host_link_reset_n;
   logic codec_link_reset_n;
+  logic codec_link_clear_n;
 
   fbc_reset_sync u_host_link_reset_sync (
     .clk           (hclk),
@@ -32,12 +33,19 @@ module fbc_config_handshake_tb;
     .rst_n_out     (host_link_reset_n)
   );
 
-  fbc_reset_sync u_codec_link_reset_sync (
+  fbc_reset_sync u_codec_reset_sync (
     .clk           (codec_clk),
     .rst_n_in      (codec_rst_n),
-    .sync_rst_n_in (hresetn),
+    .sync_rst_n_in (1'b1),
     .test_mode     (1'b0),
     .rst_n_out     (codec_link_reset_n)
+  );
+
+  fbc_sync u_bus_reset_sync (
+    .clk   (codec_clk),
+    .rst_n (codec_link_reset_n),
+    .d     (hresetn),
+    .q     (codec_link_clear_n)
   );
 
   // BUS AND CODEC SIDE
@@ -74,6 +82,7 @@ module fbc_config_handshake_tb;
     .irq              (irq),
     .codec_clk        (codec_clk),
     .codec_link_rst_n (codec_link_reset_n),
+    .codec_link_clear_n (codec_link_clear_n),
     .cfg_valid        (cfg_valid),
     .cfg_enable       (cfg_enable),
     .cfg_line_count   (cfg_line_count),
@@ -182,9 +191,20 @@ module fbc_config_handshake_tb;
 
   logic        ack_seen = 1'b0;
   logic [31:0] codec_seen = {1'b0, RESET_CONFIG};
+  logic        codec_cleared = 1'b1;
+
+  // hresetn clears the codec side at the codec_clk edge after the
+  // synchronized clear is seen.
+  always @(posedge codec_clk or negedge codec_link_reset_n) begin
+    if (!codec_link_reset_n) begin
+      codec_cleared <= 1'b1;
+    end else begin
+      codec_cleared <= !codec_link_clear_n;
+    end
+  end
 
   always @(negedge codec_clk) begin
-    if (!codec_link_reset_n) begin
+    if (!codec_link_reset_n || codec_cleared) begin
       takes = 0;
       if ({cfg_valid, cfg_word} !== {1'b0, RESET_CONFIG}) begin
         fail("the codec side does not hold the reset values during reset");
