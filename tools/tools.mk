@@ -53,6 +53,14 @@ define check_stage
 	    $(LAYOUT_TOOL) -exit $(1) > $(REPORTS)/$(2).log 2>&1
 endef
 
+# timer_check SCRIPT LOG: a check that times paths through clear pins, for
+# which the layout tool has no switch, in OpenROAD's timer
+TIMER_TOOL := $(IMAGE_TOOL)
+define timer_check
+	RESULTS=$(RESULTS) REPORTS=$(REPORTS) \
+	    $(TIMER_TOOL) -exit -no_init -no_splash $(1) > $(REPORTS)/$(2).log 2>&1
+endef
+
 # equivalence NETLIST: the netlist against the RTL, with scan held off
 # The checker refuses inputs in its own folder and paths through links, so it
 # runs in the real folder with its inputs one level below.
