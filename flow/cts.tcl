@@ -589,31 +589,36 @@ dict for {inst buffer} $sram_buffers {
 
 # CLOCK SLEW
 # A tree net whose pins pass the aim on the placement estimate gets its
-# driver one size larger, before routing. A buffer behind a clock gate keeps
-# its size, because a larger input slows the gate's own edge. Upsizing on
-# the routed layout left a neighbouring net partly routed (run 12).
+# driver one size larger, before routing. A buffer behind a clock gate grows
+# only where the gate's own output stays within the aim with the larger
+# input. One enable can gate registers of two units up to 1.2 mm apart, and
+# a dense strip can push a drive's root buffer 190 um from the gate, so
+# those buffers need the size (run 25). Upsizing on the routed layout left a
+# neighbouring net partly routed (run 12).
 for {set round 1} {$round <= 2} {incr round} {
     estimate_parasitics -placement
     set upsized 0
     foreach clock [all_clocks] {
+        set aim [dict get $clock_slew_tree [get_name $clock]]
         foreach net [sta::find_clk_nets $clock] {
             set driver [$net getFirstOutput]
             if {$driver eq "NULL"} continue
             set inst [$driver getInst]
             set master [[$inst getMaster] getName]
             if {![dict exists $clock_upsizes $master]} continue
-            set feed [[[$inst findITerm A] getNet] getFirstOutput]
-            if {$feed ne "NULL" && [is_gate [$feed getInst]]} continue
-            set worst 0.0
-            foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
-                set worst [expr {max($worst, [get_property $pin slew_max])}]
-            }
-            if {$worst <= [dict get $clock_slew_tree [get_name $clock]]} continue
+            if {[worst_net_slew $net] <= $aim} continue
             set kept [$inst isDoNotTouch]
             $inst setDoNotTouch 0
             $inst swapMaster [$db findMaster [dict get $clock_upsizes $master]]
+            set input [[$inst findITerm A] getNet]
+            set feed [$input getFirstOutput]
+            if {$feed ne "NULL" && [is_gate [$feed getInst]] && [worst_net_slew $input] > $aim} {
+                $inst swapMaster [$db findMaster $master]
+                $inst setDoNotTouch $kept
+                continue
+            }
             $inst setDoNotTouch $kept
-            puts [format "clock driver %s %.3f ns: %s to %s" [$inst getName] $worst $master [[$inst getMaster] getName]]
+            puts [format "clock driver %s: %s to %s" [$inst getName] $master [[$inst getMaster] getName]]
             incr upsized
         }
     }
