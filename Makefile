@@ -369,16 +369,19 @@ check-floorplan: $(RESULTS)/3_3_place.odb
 
 # The final layout against the targets that the sign-off command does not
 # measure: insertion delay and port-register skew, outline, utilization and
-# pin sides, the scan enable and test mode trees within the shift cycle, and
-# nothing on TopMetal2.
+# pin sides, the scan enable and test mode trees within the shift cycle,
+# nothing on TopMetal2, and the register bank's end of the crossings cleared
+# within an hclk cycle through its clear pins.
 check-layout: $(RESULTS)/6_final.def $(RESULTS)/6_final.spef $(RESULTS)/6_final.gds
 	status=0; \
 	$(call check_stage,signoff/check_clock_tree.tcl,check_clock_tree) || status=1; \
 	$(call check_stage,signoff/check_outline.tcl,check_outline) || status=1; \
 	$(call check_stage,signoff/check_test_trees.tcl,check_test_trees) || status=1; \
+	$(call timer_check,signoff/check_link_resets.tcl,check_link_resets) || status=1; \
 	RESULTS=$(RESULTS) $(PYTHON_EXE) signoff/check_topmetal2.py > $(REPORTS)/check_topmetal2.log 2>&1 || status=1; \
-	grep -h -E 'MISS|insertion|port registers|utilization|aspect|pins by side|TopMetal2|tree delay|misses' \
-	    $(REPORTS)/check_clock_tree.log $(REPORTS)/check_outline.log $(REPORTS)/check_test_trees.log $(REPORTS)/check_topmetal2.log | head -40; \
+	grep -h -E 'MISS|insertion|port registers|utilization|aspect|pins by side|TopMetal2|tree delay|link reset|misses' \
+	    $(REPORTS)/check_clock_tree.log $(REPORTS)/check_outline.log $(REPORTS)/check_test_trees.log \
+	    $(REPORTS)/check_link_resets.log $(REPORTS)/check_topmetal2.log | head -40; \
 	exit $$status
 
 # The slew at every pin of both clock trees against the clock path limit of

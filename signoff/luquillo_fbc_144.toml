@@ -45,9 +45,9 @@ reason = "scan shift drives the register resets from the pins through the test_m
 [[crossing]]
 scheme = "reset"
 from = ["codec_rst_n"]
-to = ["u_codec_reset_sync.*", "u_codec_link_reset_sync.*"]
+to = ["u_codec_reset_sync.*"]
 modes = ["func"]
-reason = "clears the codec domain's reset synchronizers at once and is released through their two stages"
+reason = "clears the codec domain's reset synchronizer at once and is released through its two stages"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -59,9 +59,9 @@ reason = "asserts and releases the register bank's end of the crossings through 
 [[crossing]]
 scheme = "synchroniser"
 from = ["hresetn"]
-to = ["u_codec_link_reset_sync.*"]
+to = ["u_bus_reset_sync.*"]
 modes = ["func"]
-reason = "asserts and releases the codec's end of the crossings through both stages of its reset synchronizer, so at a codec_clk edge"
+reason = "reaches the codec domain only through this synchronizer, whose output clears the codec's end of the crossings synchronously"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -129,6 +129,16 @@ name = "port_register_late"
 build = "python3 tests/faults/resistive_clock_wire.py $build/6_final.spef 'u_collector.pnl_valid$_DFFE_PN0P_:CLK' 1e5"
 command = "make check-layout BUILD=$build -o $build/6_final.def -o $build/6_final.spef -o $build/6_final.gds"
 says = "MISS u_collector.pnl_valid$_DFFE_PN0P_/CLK is"
+needs = ["$build/6_final.spef"]
+
+# The wire into one clear pin of the register bank's end of the crossings
+# is slowed, so that a path from the link reset synchronizer through that
+# pin misses the hclk cycle.
+[[fault]]
+name = "link_reset_clear_slow"
+build = "python3 tests/faults/resistive_clock_wire.py $build/6_final.spef 'u_ahb_regs.snapshot_fresh$_DFF_PN0_:RESET_B' 1e8"
+command = "make check-layout BUILD=$build -o $build/6_final.def -o $build/6_final.spef -o $build/6_final.gds"
+says = "MISS u_host_link_reset_sync to"
 needs = ["$build/6_final.spef"]
 
 # The copy holds no parasitics of the sign-off run, so the flow's own stand
