@@ -406,9 +406,8 @@ Resets
 
 ``codec_rst_n`` clears the codec domain and ``hresetn`` clears the register
 bank. Either one also clears both ends of every crossing between the two
-clocks: its own domain's end as it falls, and the other domain's end just
-after the second rising edge of that domain's clock that follows the fall
-(the third where the synchronizer's first stage resolves late). Register
+clocks: its own domain's end as it falls, and the other domain's end at a
+clock edge of that domain, after a two-flop synchronizer (below). Register
 values survive a codec reset. The minimum length of each
 reset is 60 ns, and the two can be asserted alone or together, in any order
 and at any time. No port accepts a transfer while the logic behind it is in
@@ -428,8 +427,8 @@ the one case in which a valid falls without a transfer.
      - ``rnd_ready`` rises once the resent configuration has arrived
        (below). Beats are then handled as outside a frame until a beat with
        ``rnd_sof`` starts one.
-     - ``rnd_ready`` falls at the third ``codec_clk`` edge after the fall
-       (see below). The encoder frame in progress waits for the resent
+     - ``rnd_ready`` falls at the fourth ``codec_clk`` edge after the fall
+       (below). The encoder frame in progress waits for the resent
        configuration and then runs to its end. No frame starts until ENABLE
        is written 1 again, and beats are discarded meanwhile.
    * - panel
@@ -450,10 +449,10 @@ the one case in which a valid falls without a transfer.
        Reads resume with the next decoder frame.
      - As for the panel.
    * - AHB-Lite
-     - Accesses are served. From the end of the second ``hclk`` cycle
-       after the fall (the third where the synchronizer resolves late),
-       STATUS flags 0 to 2 and the counters read 0 and CONFIG_PENDING
-       reads 1.
+     - Accesses are served. From just after the second rising edge of
+       ``hclk`` that follows the fall (the third where the synchronizer's
+       first stage resolves late), STATUS flags 0 to 2 and the counters
+       read 0 and CONFIG_PENDING reads 1.
      - STATUS flags 0 to 2 and the counters read 0 until the first snapshot
        after the reset arrives.
      - While ``hresetn`` is low, ``hreadyout`` is high, ``hresp`` is OKAY,
@@ -472,20 +471,20 @@ snapshot after one.
 
 An ``hresetn`` alone reaches the codec at a ``codec_clk`` edge. Counting
 the first rising edge of ``codec_clk`` after ``hresetn`` falls as edge 1,
-the codec holds the reset configuration from just after edge 2, or edge 3
-where the synchronizer's first stage resolves late:
+the codec takes the reset configuration at edge 3:
 
 * A sof beat that is at the head of the input buffer in the cycle that
-  ends at edge 2 or earlier (with an empty buffer, a sof transferred at
-  edge 1 or earlier) starts its frame with the configuration that the
+  ends at edge 3 or earlier (with an empty buffer, a sof transferred at
+  edge 2 or earlier) starts its frame with the configuration that the
   codec held. A sof that reaches the head later is discarded and counted
   in DROP_COUNT.
-* ``rnd_ready`` is low from just after edge 3 until the resent
-  configuration has arrived, so a beat is still taken at edges 1 to 3.
+* ``rnd_ready`` is low from edge 4 until the resent configuration has
+  arrived, so beats are still taken at edges 1 to 4.
 * Frames in progress run to their end with the values they took at their
   start, and no new frame starts until ENABLE is written 1 again.
 
-Each of these moves one edge later where the synchronizer resolves late.
+Each of these moves one edge later where the synchronizer's first stage
+resolves late.
 
 A peer that is reset on its own is seen by the block only through valid and
 ready. A renderer that starts again in mid-frame is handled as a sof inside

@@ -561,12 +561,17 @@ hclk       hclk        20 ns    40 ns    fbc_ahb_regs
   the region-valid flag and the outstanding reads. Register values survive
   it. ``hresetn`` alone clears the register bank. Either reset also clears
   both ends of every crossing, because a toggle handshake reset on one
-  side only gets out of step. Each end's reset synchronizer is cleared at
-  once by its own domain's reset and samples the other domain's reset
-  through both stages, so the other reset clears that end at a clock edge
-  and never part-way through a cycle of a clock that keeps running. The
-  handshakes' data registers have no reset and load only out of reset, so
-  a word in flight stays whole until the receiving end has been reset.
+  side only gets out of step. Each reset clears its own domain's end at
+  once and reaches the other end only through a two-flop synchronizer, so
+  that end is cleared at a clock edge and never part-way through a cycle
+  of a clock that keeps running. ``codec_rst_n`` reaches the register
+  bank's end through the clear pins of its registers, from a reset
+  synchronizer that samples it. ``hresetn`` clears the codec's end
+  through its registers' inputs, because the codec's paths from the
+  configuration into the frame counts leave no room for a clear pin's
+  tree. The handshakes' data registers have no reset and load only out
+  of reset, so a word in flight stays whole until the receiving end has
+  been cleared.
   Once both domains are out of reset the register bank sends its whole
   configuration again.
 * Minimum reset length is 60 ns (three ``hclk`` cycles) for each reset,
