@@ -17,7 +17,9 @@ followed, and runs 17 to 19 the whole sign-off of the base, the final
 revision and final_eco1 from clean clones. SG-1 to SG-5 come from a reading
 of the speed grade job (grade144 at 161.28 MHz), and SV-1 to SV-5 from the
 review of its plan. Runs 20 to 22 size and close the grade's layout, and
-runs 23 and 24 are its whole sign-off.
+runs 23 and 24 are its whole sign-off. RR-1 to RR-3 come from a reading of
+the RTL that every revision shares, after release 1.3, and run 25 lays out
+and signs off all four revisions with their repairs.
 
 .. list-table::
    :header-rows: 1
@@ -675,6 +677,49 @@ runs 23 and 24 are its whole sign-off.
        the released revisions in cycles.
      - The burst runs of the frame-memory unit bench at 16 cycles, which
        count cycles and hold for the grade
+   * - RR-1
+     - LINE_COUNT 4, frame A written at FM_BASE B1 and shown, ENABLE 0,
+       FM_BASE moved to B1 + 92, ENABLE 1, and frame B sent as a decoder
+       frame of A starts. Write after read compared line numbers only, so
+       B's line 0 went to A's line 1 and 2 before the decoder frame had
+       read them, and the panel got pixels of both records. Moves of
+       87k + j words while frames ran also gave a read and a write of one
+       word in one cycle.
+     - high
+     - An encoder frame whose FM_BASE differs from that of the decoder
+       frame in progress writes nothing until that frame has received every
+       line (``war_moved`` in fbc_ctrl).
+     - ``+test=moved_base`` (both cases, failing on the RTL before the
+       change); run 25
+   * - RR-2
+     - ``codec_rst_n`` alone, in the ``hclk`` cycle after a snapshot load,
+       cleared the snapshot registers part-way through an ``hclk`` cycle.
+       The frame-count compares pulsed, and IRQ_STATUS, which only
+       ``hresetn`` resets, could take the pulse or go metastable.
+     - medium
+     - The register bank's end of the crossings is cleared just after an
+       ``hclk`` edge, by a synchronizer that samples ``codec_rst_n``. The
+       handshake data registers have no reset, so a word in flight stays
+       whole until the receiving end is cleared (a first version without
+       this set IRQ_STATUS to 7 in the register bank's unit bench).
+     - The crossing check with the reset entries narrowed, which lists
+       ``codec_rst_n`` to ``u_host_link_reset_sync`` as unlisted on the
+       netlist before the change; the register bank's unit bench; the
+       own check of the clear paths in ``make check-layout``; run 25
+   * - RR-3
+     - ``hresetn`` alone cleared the codec's configuration at any point of
+       a codec cycle. A sof could be granted and discarded at once, the
+       interlock counts could take a mix of two next values, and
+       ``rnd_ready`` could go metastable at the pin.
+     - high
+     - A two-flop synchronizer of ``hresetn`` clears the codec's end of the
+       crossings through its registers' inputs, at the third ``codec_clk``
+       edge. Through the clear pins instead, the paths from the
+       configuration into the frame counts missed by 0.377 ns on the routed
+       base.
+     - The crossing check, which lists ``hresetn`` to
+       ``u_codec_link_reset_sync`` as unlisted before the change;
+       ``+test=bus_reset_timing``; run 25
 
 The tests named are runs of the top-level testbench (``+test=NAME``, with
 ``+test=long_frame`` outside the sign-off bench) and of the unit benches.

@@ -769,6 +769,14 @@ foot of each level, each driving its level and the next. ``make signoff``
 reads the slew at every pin of both trees at each corner and mode with the
 sign-off's parasitics and fails where one is over the limit.
 
+Two cases came up once the placement moved with the reset repairs (run
+25). One enable can gate registers of two units 1.2 mm apart, and a dense
+strip can push a drive's root buffer 190 um from its gate, so a buffer
+behind a gate now grows like any other tree driver, where the gate's own
+output stays within the aim with the larger input. And ``hclk`` gets a
+buf_16 root at its pin, as ``codec_clk`` does: left to the tree builder,
+the port drove 1 mm of wire to two branches and reached 0.245 ns.
+
 Once the tree builder has built the trees below the taps, the tree stage
 takes each driver that the builder or the fanout split placed one size
 smaller (buf_8 to buf_4, buf_4 to buf_2) wherever every pin of its net
@@ -948,7 +956,7 @@ cells (sg13g2\_)                       standard  bank      total  um2
 =====================================  ========  ========  =====  ======
 sdfrbpq_1                              2         6         126    8,002
 slgcp_1                                1                   51     1,573
-xor2_1, xnor2_1                        1 each    4, 5      138    2,003
+xor2_1, xnor2_1                        1 each    4, 8      150    2,177
 nand4_1, nor4_1                        1 each    2 each    118    1,285
 nand3_1, nor3_1                        1 each    2 each    118    1,071
 nand2_1, nor2_1                        2 each    3 each    228    1,655
@@ -956,16 +964,16 @@ inv_1                                  3         4         169    920
 a21oi_1, o21ai_1, a22oi_1, mux2_1      1 each    1 each    220    2,596
 and2_1, or2_1                                    1 each    8      73
 buf_2, antennanp                       1, 1      1, 2      114    820
-tielo, tiehi                           21 + 1    40 + 1    1,286  9,334
-a cluster, and all clusters            44 cells  83 cells  2,576  29,328
+tielo, tiehi                           21 + 1    43 + 1    1,298  9,421
+a cluster, and all clusters            44 cells  89 cells  2,600  29,589
 =====================================  ========  ========  =====  ======
 
 Each spare's low inputs get a tie-low cell of their own, so that a tie net
 joins the pins of one cell, and a change that takes the spare frees that
 whole net and touches no other spare's tie. A cluster's RESET_B pins share
 one tie-high. A standard cluster thus ties 48 pins low through 21 tie
-cells and 2 high, its flops' scan inputs among them, and a bank cluster 86
-low through 40 tie cells and 6 high. Release 1.2 first shared a tie-low
+cells and 2 high, its flops' scan inputs among them, and a bank cluster 92
+low through 43 tie cells and 6 high. Release 1.2 first shared a tie-low
 among up to eight pins of several cells. Such a route crossed itself on
 Metal2 at a via, and the sign-off's extraction dropped one segment of a tie
 net there and left the tie cell apart from its loads, once in the final
@@ -980,8 +988,10 @@ control, twice as many. A standard cluster is thus about 1.1% of the area
 that it serves. With the placed cell areas of release 1.2 the distributor
 gets 1, each encoder 4, each decoder 5, the collector 2, the merge 11, the
 split 6 and the south region 4, in both revisions. With the four bank
-clusters that is 55 clusters, 2,576 cells and 29,328 um2, about 1.7% of
-either revision's standard-cell area (run 16). Every region
+clusters that is 55 clusters, 2,600 cells and 29,589 um2, about 1.7% of
+either revision's standard-cell area (run 25). A bank cluster holds eight
+XNOR2, so that the two clusters beside a 16-bit compare of bank registers
+hold its XNOR2 (run 25). Every region
 stays under the floorplan check's 75%.
 
 Placement, connection, flops and antennas
@@ -1085,14 +1095,15 @@ the set, clear, hold, read and ``irq`` terms take the rest.
 kind                               change    bank group  left
 =================================  ========  ==========  ========
 sdfrbpq_1                          3         24          21
-xor2_1, xnor2_1                    0, 17     16, 20      16, 3
+xor2_1, xnor2_1                    0, 17     16, 32      16, 15
 nand4_1, nor4_1                    4, 3      8, 8        4, 5
 nand3_1, nor3_1                    2, 3      8, 8        6, 5
 nand2_1, nor2_1                    6, 1      12, 12      6, 11
 inv_1                              6         16          10
 a21oi_1, a22oi_1, mux2_1           3, 0, 1   4, 4, 4     1, 4, 3
 and2_1, or2_1                      2, 0      4, 4        2, 4
-all logic                          48        136         88
+buf_2 (fanout)                     2         4           2
+all logic                          50        148         98
 =================================  ========  ==========  ========
 
 The change takes about a third of the bank group's logic and an eighth of

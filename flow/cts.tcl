@@ -361,8 +361,14 @@ clock_tree_synthesis -clk_nets $storage_nets -sink_clustering_size $clock_cluste
 clock_tree_synthesis -clk_nets [lmap name $tree_nets { if {$name ni $storage_nets} { set name } else continue }] \
     -sink_clustering_size $clock_cluster_size -buf_list $clock_buffers -sink_clustering_buffer $clock_leaf_buffer -no_timing
 # hclk runs at 50 MHz and spans the south strip, so its tree takes the same
-# aim as the storage trees.
-clock_tree_synthesis -clk_nets [[[$block findBTerm hclk] getNet] getName] -sink_clustering_size $clock_cluster_size \
+# aim as the storage trees. Its root buffer stands at the pin, as codec_clk's
+# does: left to the tree builder, the port drove 1 mm of wire to two
+# branches and reached 0.245 ns at the slow corner (run 25).
+set bus_net [[$block findBTerm hclk] getNet]
+set pin_box [[lindex [[$block findBTerm hclk] getBPins] 0] getBBox]
+set bus_root [add_clock_buffer clock_root_hclk $clock_trunk_buffer $bus_net [loads $bus_net] \
+    [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] [expr {[[$block getCoreArea] yMin] / double($dbu) + $row_height}]]
+clock_tree_synthesis -clk_nets [[[$bus_root findITerm X] getNet] getName] -sink_clustering_size $clock_cluster_size \
     -buf_list $clock_buffers -sink_clustering_buffer $clock_leaf_buffer -max_slew $clock_slew_aim -no_timing
 
 # FANOUT

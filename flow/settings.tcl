@@ -104,9 +104,12 @@ set spare_cluster {
     aoi21 sg13g2_a21oi_1 1  oai21 sg13g2_o21ai_1 1  aoi22 sg13g2_a22oi_1 1  mux2 sg13g2_mux2_1 1
     buf sg13g2_buf_2 1  diode sg13g2_antennanp 1
 }
+# A 16-bit compare of two bank registers takes 17 XNOR2. With five a
+# cluster, the two clusters beside the drop count held ten, and final_eco1
+# reached 350 um north for the rest and missed setup by 0.32 ns (run 25).
 set spare_bank_clusters 4
 set spare_bank_cluster {
-    flop sg13g2_sdfrbpq_1 6  xor2 sg13g2_xor2_1 4  xnor2 sg13g2_xnor2_1 5
+    flop sg13g2_sdfrbpq_1 6  xor2 sg13g2_xor2_1 4  xnor2 sg13g2_xnor2_1 8
     nand4 sg13g2_nand4_1 2  nor4 sg13g2_nor4_1 2  nand3 sg13g2_nand3_1 2  nor3 sg13g2_nor3_1 2
     nand2 sg13g2_nand2_1 3  nor2 sg13g2_nor2_1 3  inv sg13g2_inv_1 4
     aoi21 sg13g2_a21oi_1 1  oai21 sg13g2_o21ai_1 1  aoi22 sg13g2_a22oi_1 1  mux2 sg13g2_mux2_1 1
