@@ -89,7 +89,10 @@
       "+test=reads_in_flight",
       "+test=ahb",
       "+test=recovery",
-      "+test=lines1"
+      "+test=lines1",
+      "+test=moved_base",
+      "+test=bus_reset_timing",
+      "+test=config_in_flight"
     ]
   },
   "spec": "doc/plan.rst",

@@ -37,6 +37,7 @@ module fbc_scoreboard
   bit bus_reset_acted = 0;
   int since_codec_reset = 0;
   int bus_reset_edges = 0;
+  int bus_reset_codec_edges = 0;           // codec clock edges that have sampled hresetn low
 
   initial frame = '{default: 0};
 
@@ -62,6 +63,18 @@ module fbc_scoreboard
       fail("ports", $sformatf("read requested %0d cycles after a codec reset", since_codec_reset));
     // scan_out is tied low in the RTL but follows the last flop of its chain
     // once scan is inserted, so it is not judged in functional mode.
+
+    // hresetn alone clears the codec's configuration at the third codec edge that samples it low, so a sof
+    // transferred at that edge or later is discarded, and rnd_ready, which falls at the fourth, is low from
+    // the fifth. These are the edges of a zero-delay simulation, and in silicon the synchronizer can add one.
+    if (!hresetn) begin
+      if (bus_reset_codec_edges < 1000000) bus_reset_codec_edges++;
+      if (bus_reset_codec_edges == 3) codec_config_reset();
+      if (codec_reset_acted && bus_reset_codec_edges >= 5 && rnd_ready)
+        fail("ports", $sformatf("rnd_ready high at codec edge %0d of hresetn", bus_reset_codec_edges));
+    end else begin
+      bus_reset_codec_edges = 0;
+    end
 
     if (!codec_rst_n) begin
       if (since_codec_reset != 0 || !codec_reset_acted) trace("codec reset");

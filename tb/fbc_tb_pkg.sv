@@ -226,12 +226,18 @@ package fbc_tb_pkg;
     cfg_base = bank_base;
   endfunction
 
+  function automatic void codec_config_reset();
+    cfg_enable = 0;
+    cfg_lines = 2500;
+    cfg_base = 0;
+  endfunction
+
   // The codec runs on reset values until the bank has sent its configuration again.
   function automatic void codec_reset_seen();
     writing.delete();
     showing.delete();
     region_valid = 0;
-    cfg_enable = 0;
+    codec_config_reset();
   endfunction
 
 endpackage

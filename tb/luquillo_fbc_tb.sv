@@ -662,7 +662,6 @@ module luquillo_fbc_tb;
     #1;
     id = u_ahb.reset_at_once(4);
     bank_reset();
-    cfg_enable = 0;
     irq_enable = '0;
     u_ahb.finish(id, ignored);
     wait_config(what);
@@ -805,6 +804,360 @@ module luquillo_fbc_tb;
       u_renderer.send(cases[i], 4);
       wait_shown(serial, 1);
     end
+  endtask
+
+  // PORTS AS SAMPLED AT EACH CODEC EDGE
+  logic ready_at_edge = 0;
+  logic sof_at_edge = 0;
+  longint returned_words = 0;
+
+  always @(posedge codec_clk) begin
+    ready_at_edge <= rnd_ready;
+    sof_at_edge <= rnd_valid && rnd_ready && rnd_sof;
+    if (fm_rd_data_valid && codec_rst_n) returned_words++;
+  end
+
+  // FM_BASE MOVES
+  task automatic wait_frames_idle(string what);
+    logic [31:0] status;
+    for (int poll = 0; poll < 2000; poll++) begin
+      u_ahb.read(REG_STATUS, status);
+      if (!status[STATUS_ENC_ACTIVE] && !status[STATUS_DEC_ACTIVE]) return;
+    end
+    fail("registers", $sformatf("%s: ENC_ACTIVE or DEC_ACTIVE still set after 2000 reads", what));
+  endtask
+
+  // Frame B lies 92 words (one line and five words) past frame A, and its sof comes as a decoder frame of A
+  // starts. B may take at most two beats until that decoder frame has received every word of A. B is the
+  // noise case because its records fill faster than A's are read, so an early write of B lands on a word of
+  // A before the read.
+  task automatic moved_base_at_start(ref int base);
+    int frame_a;
+    int frame_b;
+    int shown_a;
+    int taken;
+    longint words_before;
+    longint deadline;
+
+    step("FM_BASE moved by 92 words while ENABLE is 0");
+    u_fm.latency_min = 16;
+    u_fm.latency_max = 16;
+    configure(1, 4, base);
+    frame_a = next_serial;
+    send_and_show(CASE_FRAME_A, 4);
+
+    reg_write(REG_CTRL, 0);
+    wait_config("ENABLE cleared");
+    wait_frames_idle("ENABLE cleared");
+    shown_a = times_shown(frame_a);
+    base = base + LINE_WORDS + 5;
+    reg_write(REG_FM_BASE, base);
+    wait_config("FM_BASE moved");
+
+    u_renderer.hold = 1;
+    frame_b = next_serial;
+    u_renderer.send(CASE_NOISE, 4);
+    words_before = returned_words;
+    reg_write(REG_CTRL, 1);
+    wait_config("ENABLE set");
+    deadline = codec_cycle + 2000;
+    while (!u_fm.reading && codec_cycle < deadline) @(posedge codec_clk);
+    if (!u_fm.reading || u_fm.read_frame.serial != frame_a || u_fm.read_count >= LINE_WORDS)
+      fail("bench", "no decoder frame of frame A at line 0 when frame B is offered");
+    u_renderer.hold = 0;
+
+    // B's beats up to the edge that returns the last word of A
+    while (returned_words < words_before + 4 * LINE_WORDS && codec_cycle < deadline + 10000) begin
+      @(posedge codec_clk);
+      #1;
+    end
+    taken = (u_scoreboard.in_frame && u_scoreboard.frame.serial == frame_b) ? u_scoreboard.beat : 0;
+    note($sformatf("frame B took %0d beats before the decoder frame of frame A had all its words", taken));
+    if (returned_words < words_before + 4 * LINE_WORDS)
+      fail("fm", "the decoder frame of frame A did not receive its words");
+    else if (next_serial != frame_b + 1)
+      fail("bench", "frame B did not start during the decoder frame of frame A");
+    else if (taken > 2)
+      fail("renderer", $sformatf("frame B at another base took %0d beats before the decoder frame of A had its words",
+                                 taken));
+
+    wait_shown(frame_a, shown_a + 1, 10000);
+    wait_shown(frame_b, 1, 20000);
+    if (u_panel.shown.size() < 2 || u_panel.shown[$] != frame_b || u_panel.shown[$ - 1] != frame_a)
+      fail("panel", "frame A and then frame B not shown after the move");
+  endtask
+
+  // FM_BASE moves by 87k + j words between frames of 3 to 6 lines, while decoder frames run back to back.
+  task automatic moved_base_in_traffic(ref int base);
+    int lines;
+    int previous_lines;
+    int line_shift;
+    int word_shift;
+    int serials [$];
+    string what;
+
+    u_fm.latency_min = 1;
+    u_fm.latency_max = 16;
+    previous_lines = 4;
+    lines = 4;
+    configure(1, lines, base);
+    serials.push_back(next_serial);
+    u_renderer.send(CASE_WORKLOAD, lines);
+    wait_written();
+
+    for (int move = 0; move < 8; move++) begin
+      lines = $urandom_range(6, 3);
+      line_shift = move % (lines < previous_lines ? lines : previous_lines);
+      word_shift = $urandom_range(8, 0);
+      if (line_shift == 0 && word_shift == 0) word_shift = 1;
+      base = (base + LINE_WORDS * line_shift + word_shift) % ADDRESS_SPACE;
+      what = $sformatf("FM_BASE moved by %0d lines and %0d words to %05h, %0d-line frames", line_shift, word_shift,
+                       base, lines);
+      step(what);
+      reg_write(REG_LINE_COUNT, lines);
+      reg_write(REG_FM_BASE, base);
+      wait_config(what);
+      wait_codec($urandom_range(600, 200));
+      serials.push_back(next_serial);
+      u_renderer.send(move % CASE_COUNT, lines);
+      wait_renderer_idle(20000);
+      wait_written(20000);
+      previous_lines = lines;
+    end
+
+    wait_shown(serials[$], 1, 20000);
+    foreach (serials[i])
+      if (times_shown(serials[i]) == 0) fail("panel", $sformatf("frame %0d never shown whole", serials[i]));
+    quiet_panel(100);
+    expect_counters("after the moves");
+    release_panel();
+  endtask
+
+  task automatic test_moved_base();
+    int base;
+    for (int c = 0; c < CASE_COUNT; c++) load_case(c);
+    power_up();
+    base = 'h0A000;
+    moved_base_at_start(base);
+    moved_base_in_traffic(base);
+  endtask
+
+  // HRESETN AROUND A SOF
+  localparam int SOF_EDGE = 4;             // trial edge of the sof in the timing trials
+  localparam int TRIAL_EDGES = 40;
+
+  typedef logic trial_ready_t [TRIAL_EDGES + 1];
+
+  // CTRL WRITES AND BUS RESETS
+  logic ctrl_data_phase = 0;
+  realtime ctrl_written_at = 0;            // end of the data phase of the last CTRL write
+  realtime bus_reset_fell_at = 0;
+
+  always @(posedge hclk) begin
+    if (ctrl_data_phase) ctrl_written_at = $realtime;
+    ctrl_data_phase <= hresetn && hsel && htrans[1] && hwrite && haddr == REG_CTRL;
+  end
+
+  // One frame of one line from a quiet codec, its sof taken at trial edge sof_at. With a reset, hresetn falls
+  // a fraction phase of a cycle after trial edge fall_edge, so that the sof comes at edge sof_at - fall_edge
+  // of the reset, edge 1 being the first after the fall. With ctrl_writes above 0, that many writes of CTRL=1
+  // over the same value come first, and trial edge 0 is the first codec edge after the data phase of the
+  // last one, which is not waited for.
+  task automatic sof_trial(bit with_reset, int ctrl_writes, int fall_edge, int sof_at, real phase, ref int base,
+                           output trial_ready_t ready, output int sof_edge, output int serial);
+    int id;
+    realtime written_before;
+    logic [31:0] ignored;
+
+    codec_reset();
+    base = (base + 1231) % ADDRESS_SPACE;
+    configure(1, 1, base);
+    u_ahb.idle_cycles(4);
+    u_renderer.hold = 1;
+    serial = next_serial;
+    u_renderer.send(CASE_STEPS, 1);
+
+    sof_edge = -1;
+    id = 0;
+    if (ctrl_writes > 0) begin
+      for (int i = 1; i < ctrl_writes; i++) begin
+        reg_write(REG_CTRL, 32'h1);
+        wait_config("CTRL written again");
+      end
+      written_before = ctrl_written_at;
+      void'(u_ahb.push(1, REG_CTRL, 32'h1));
+      while (ctrl_written_at == written_before) @(posedge codec_clk);
+    end else begin
+      @(posedge codec_clk);
+    end
+    for (int n = 0; n <= TRIAL_EDGES; n++) begin
+      #1;
+      ready[n] = ready_at_edge;
+      if (sof_at_edge) sof_edge = n;
+      if (n == sof_at - 2) u_renderer.hold = 0;
+      if (with_reset && n == fall_edge) begin
+        #(codec_period * phase - 1.0);
+        bus_reset_fell_at = $realtime;
+        id = u_ahb.reset_at_once(4);
+        bank_reset();
+        irq_enable = '0;
+      end
+      @(posedge codec_clk);
+    end
+
+    if (with_reset) begin
+      u_ahb.finish(id, ignored);
+      wait_config("after hresetn");
+    end
+    wait_renderer_idle(5000);
+  endtask
+
+  // The same frame without a reset gives the course of rnd_ready around the sof.
+  task automatic reference_trial(ref int base, output trial_ready_t reference);
+    int sof_edge;
+    int serial;
+    string course;
+
+    step("sof without a bus reset");
+    sof_trial(0, 0, 0, SOF_EDGE, 0.0, base, reference, sof_edge, serial);
+    course = "";
+    for (int n = 0; n <= SOF_EDGE + 8; n++) course = {course, $sformatf("%b", reference[n])};
+    note($sformatf("rnd_ready at trial edges 0 to %0d: %s", SOF_EDGE + 8, course));
+    if (sof_edge != SOF_EDGE)
+      fail("renderer", $sformatf("sof taken at trial edge %0d, expected %0d", sof_edge, SOF_EDGE));
+    for (int n = SOF_EDGE - 2; n <= SOF_EDGE + 1; n++)
+      if (reference[n] !== 1'b1)
+        fail("renderer", $sformatf("rnd_ready %b at trial edge %0d before the frame starts", reference[n], n));
+    wait_shown(serial, 1, 8000);
+    reg_expect(REG_DROP_COUNT, 32'd0, "sof without a bus reset", 32'hFFFF);
+  endtask
+
+  // A sof at edge 2 of the reset or earlier starts its frame with the configuration that the codec held, and
+  // one at edge 3 or later is discarded with the rest of its frame and counted. rnd_ready keeps its course
+  // through edge 4 and is low at edges 5 and 6. The registers then hold their reset values.
+  task automatic expect_sof_outcome(string what, int fall_edge, int sof_at, trial_ready_t ready,
+                                    trial_ready_t reference, int sof_edge, int serial);
+    int offset;
+    int shift;
+    bit starts;
+    logic [31:0] data;
+
+    offset = sof_at - fall_edge;
+    shift = sof_at - SOF_EDGE;
+    starts = offset <= 2;
+    if (sof_edge < 0)
+      fail("renderer", $sformatf("%s: sof not taken by edge %0d of the reset", what, TRIAL_EDGES - fall_edge));
+    else if (sof_edge != sof_at)
+      fail("renderer", $sformatf("%s: sof taken at edge %0d of the reset", what, sof_edge - fall_edge));
+    for (int edge_index = 1; edge_index <= 4; edge_index++)
+      if (ready[fall_edge + edge_index] !== reference[fall_edge + edge_index - shift])
+        fail("renderer", $sformatf("%s: rnd_ready %b at edge %0d of the reset, %b without it", what,
+                                   ready[fall_edge + edge_index], edge_index,
+                                   reference[fall_edge + edge_index - shift]));
+    for (int edge_index = 5; edge_index <= 6; edge_index++)
+      if (ready[fall_edge + edge_index] !== 1'b0)
+        fail("renderer", $sformatf("%s: rnd_ready %b at edge %0d of the reset", what, ready[fall_edge + edge_index],
+                                   edge_index));
+
+    if (starts) begin
+      wait_shown(serial, 1, 8000);
+      wait_written(2000);
+    end
+    wait_codec(2000);
+    if (u_panel.in_frame || pnl_valid) fail("panel", $sformatf("%s: a decoder frame started with ENABLE 0", what));
+    expect_counters(what, 0, 0);
+    u_ahb.read(REG_DROP_COUNT, data);
+    if (data[15:0] != (starts ? 0 : LINE_PIXELS))
+      fail("registers", $sformatf("%s: DROP_COUNT %0d, expected %0d", what, data[15:0], starts ? 0 : LINE_PIXELS));
+    reg_expect(REG_ENC_FRAMES, starts, {what, ", encoder frames"}, 32'hFFFF);
+    if (times_shown(serial) != (starts ? 1 : 0))
+      fail("panel", $sformatf("%s: frame shown %0d times, expected %0d", what, times_shown(serial), starts ? 1 : 0));
+    reg_expect(REG_CTRL, 32'h0, {what, ", CTRL"});
+    reg_expect(REG_LINE_COUNT, 32'd2500, {what, ", LINE_COUNT"});
+    reg_expect(REG_FM_BASE, 32'h0, {what, ", FM_BASE"});
+  endtask
+
+  task automatic test_bus_reset_timing();
+    int base;
+    int sof_edge;
+    int serial;
+    real phases [2];
+    trial_ready_t reference;
+    trial_ready_t ready;
+    string what;
+
+    load_case(CASE_STEPS);
+    power_up();
+    base = 'h01800;
+    phases = '{0.3, 0.8};
+    reference_trial(base, reference);
+
+    foreach (phases[p]) begin
+      for (int offset = -1; offset <= 4; offset++) begin
+        what = $sformatf("hresetn falling %0.1f cycles after a codec edge, sof at edge %0d", phases[p], offset);
+        step(what);
+        sof_trial(1, 0, SOF_EDGE - offset, SOF_EDGE, phases[p], base, ready, sof_edge, serial);
+        expect_sof_outcome(what, SOF_EDGE - offset, SOF_EDGE, ready, reference, sof_edge, serial);
+      end
+    end
+  endtask
+
+  // A write of CTRL=1 over the same value, still on its way to the codec when hresetn falls, and a sof at
+  // edge 2 or 3 of the reset. The old and the written configuration are the same, so the outcome rests on the
+  // sof's edge alone, whether the write has arrived or not. A word taken half cleared would show as a
+  // discarded sof or a frame at another base. The falls run in half cycles over the first 7 codec cycles
+  // after the data phase, then more sparsely to past the 8 bus cycles in which the codec must have received
+  // the write. Trials make one write or two, so that they catch the handshake toggling in either direction.
+  task automatic test_config_in_flight();
+    localparam int DENSE_LEADS = 7;
+    int base;
+    int sof_edge;
+    int serial;
+    int last_lead;
+    int writes;
+    int leads [$];
+    real phases [$];
+    real delay;
+    real earliest;
+    real latest;
+    trial_ready_t reference;
+    trial_ready_t ready;
+    string what;
+
+    load_case(CASE_STEPS);
+    power_up();
+    base = 'h02400;
+    reference_trial(base, reference);
+
+    last_lead = $rtoi($ceil(8.0 * bus_period / codec_period));
+    for (int lead = 0; lead < last_lead; lead += (lead < DENSE_LEADS ? 1 : 5)) leads.push_back(lead);
+    leads.push_back(last_lead);
+    if (last_lead + 6 > TRIAL_EDGES) fail("bench", $sformatf("%0d trial edges, %0d needed", TRIAL_EDGES, last_lead + 6));
+
+    earliest = 1.0e9;
+    latest = 0.0;
+    foreach (leads[i]) begin
+      phases = leads[i] < DENSE_LEADS ? '{0.3, 0.8} : '{0.3};
+      foreach (phases[p]) begin
+        for (int offset = 2; offset <= 3; offset++) begin
+          for (writes = 1; writes <= 2; writes++) begin
+            if (leads[i] >= DENSE_LEADS && writes != offset - 1) continue;
+            what = $sformatf("%0d CTRL writes, hresetn at trial cycle %0.1f, sof at edge %0d", writes,
+                             leads[i] + phases[p], offset);
+            step(what);
+            sof_trial(1, writes, leads[i], leads[i] + offset, phases[p], base, ready, sof_edge, serial);
+            delay = bus_reset_fell_at - ctrl_written_at;
+            note($sformatf("hresetn fell %0.1f ns after the data phase of the write", delay));
+            if (delay < earliest) earliest = delay;
+            if (delay > latest) latest = delay;
+            expect_sof_outcome(what, leads[i], leads[i] + offset, ready, reference, sof_edge, serial);
+          end
+        end
+      end
+    end
+    if (earliest >= bus_period || latest <= 8.0 * bus_period)
+      fail("bench", $sformatf("hresetn fell %0.1f to %0.1f ns after the write, not across the handshake", earliest,
+                              latest));
   endtask
 
   // REGISTER SCRIPTS
@@ -1051,7 +1404,7 @@ module luquillo_fbc_tb;
     int seed;
     string names [$];
     names = '{"workload", "stalls", "burst", "noise", "steps", "frames", "overtake", "resets", "reads_in_flight", "ahb",
-              "recovery", "lines1", "long_frame"};
+              "recovery", "lines1", "long_frame", "moved_base", "bus_reset_timing", "config_in_flight"};
     if (!$value$plusargs("test=%s", name)) name = "workload";
     test_name = name;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
@@ -1175,6 +1528,30 @@ module luquillo_fbc_tb;
     wait (run_started);
     if (test_name == "long_frame") begin
       test_long_frame();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "moved_base") begin
+      test_moved_base();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "bus_reset_timing") begin
+      test_bus_reset_timing();
+      run_finished = 1;
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "config_in_flight") begin
+      test_config_in_flight();
       run_finished = 1;
     end
   end
