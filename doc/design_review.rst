@@ -719,7 +719,9 @@ and signs off all four revisions with their repairs.
        base.
      - The crossing check, which lists ``hresetn`` to
        ``u_codec_link_reset_sync`` as unlisted before the change;
-       ``+test=bus_reset_timing``; run 25
+       ``+test=bus_reset_timing`` and ``+test=config_in_flight`` (a
+       configuration write still in flight as ``hresetn`` falls), both
+       failing on the RTL before the change; run 25
 
 The tests named are runs of the top-level testbench (``+test=NAME``, with
 ``+test=long_frame`` outside the sign-off bench) and of the unit benches.

@@ -1,0 +1,122 @@
+Run 25: repairs in the shared RTL, every revision laid out again
+================================================================
+
+Three faults lay in RTL that all four revisions share (doc/design_review.rst,
+RR-1 to RR-3). Write after read compared line numbers only, so an encoder
+frame at a moved FM_BASE could overwrite words that the decoder frame in
+progress had still to read. Each port reset cleared the other domain's end
+of the crossings asynchronously, part-way through a cycle of a clock that
+kept running: ``codec_rst_n`` alone could set IRQ_STATUS through the
+snapshot compares, and ``hresetn`` alone could split the codec's decisions
+taken from the configuration. The repairs change the RTL of every revision,
+so base, final and grade144 were placed and routed again and final_eco1
+was made again as a metal-only change of the new final layout.
+
+RTL
+---
+
+The RTL went through three versions before layout closed.
+
+* da5ae59: ``war_moved`` in fbc_ctrl, taken at each encoder frame start,
+  holds the line limit at 0 until the decoder frame in progress has
+  received every line when the two bases differ (grade144 forms the limit
+  in its distributor). Each link reset synchronizer was cleared at once by
+  its own domain's reset and sampled the other reset through both stages.
+* 4bff358: with the two ends of a crossing now cleared at different times,
+  the register bank's unit bench read IRQ_STATUS 7 after a codec reset
+  alone. The codec's ``status_data`` had been cleared at once while the
+  register bank, not yet in reset, took a snapshot of it, and the same
+  could happen to ``config_data`` under ``hresetn``. Both data registers
+  lost their reset and load only when their sender is out of reset.
+* e53afd4: timed with the paths through clear pins switched on, the routed
+  base missed by up to 0.377 ns from ``u_codec_link_reset_sync`` through
+  ``cfg_line_count`` to ``u_ctrl.war_skip[11]``, because the clear pins'
+  tree came on top of the paths from the configuration into the frame
+  counts. A two-flop synchronizer of ``hresetn`` (``u_bus_reset_sync``) now
+  clears the codec's end through its registers' inputs, which every timer
+  sees as ordinary paths. The register bank's end keeps its clear-pin
+  synchronizer, whose paths have over 2.5 ns to spare in every revision.
+
+The crossing check, with the reset entries narrowed to what their reasons
+cover, on the base netlist before the repairs (d7fd372) and after them::
+
+    FAIL  crossings    5 of 8 items passed
+            fail unlisted/func: 6 crossings with no [[crossing]] entry: codec_rst_n
+            (asynchronous) to u_codec_link_reset_sync.second_stage (codec_clk),
+            codec_rst_n (asynchronous) to u_host_link_reset_sync.second_stage (hclk),
+            hresetn (asynchronous) to u_codec_link_reset_sync.second_stage (codec_clk)
+
+    PASS  crossings    8 of 8 items passed
+            pass reset/codec_rst_n: 2 crossings
+            pass synchroniser/codec_rst_n: 1 crossings
+            pass synchroniser/hresetn: 1 crossings
+
+Flow
+----
+
+The placement moved with every RTL version, and three weaknesses of the
+flow showed on the new layouts. Each fix is in the tree stage or the spare
+set and holds for all revisions.
+
+==========================================  =====================================  ==============================
+seen                                        cause                                  fix
+==========================================  =====================================  ==============================
+base: seven clock nets over 0.19 ns after   one enable gated the split's request   buffers behind a gate grow like
+routing, up to 0.258 ns                     stage and tag pointers, 1.2 mm apart;  other tree drivers, where the
+                                            a dense strip pushed a drive's root    gate's output stays within the
+                                            buffer 190 um from its gate; neither   aim (046677e)
+                                            buffer could grow
+final_eco1: setup -0.324 ns at the          the 16-bit compare takes 17 XNOR2,     eight XNOR2 in each bank
+sign-off, 2.84 ns of slew at a NOR4         the two bank clusters beside it held   cluster (1fafa53)
+                                            ten, and the mapping went 350 um
+                                            north for the rest
+base: the ``hclk`` port net at 0.245 ns     no root buffer: the port drove 1 mm    a buf_16 root at the ``hclk``
+                                            of wire to two branches                pin (1fafa53)
+==========================================  =====================================  ==============================
+
+Layouts
+-------
+
+Each revision at 1fafa53, timed with ``signoff run ... --only
+parasitics,slack,electrical`` (final_eco1 with ``frozen`` too), and our
+own checks on the sign-off's slow parasitics:
+
+==============================  ==========  ==========  ==========  ==========
+figure                          base        final       final_eco1  grade144
+==============================  ==========  ==========  ==========  ==========
+setup slack, func, slow         +0.161      +0.478      +0.477      +0.045
+hold slack                      +0.052      +0.040      +0.040      +0.074
+clock slew, worst pin, slow     0.218       0.190       0.190       0.219
+insertion delay, codec_clk      2.789       2.704       2.704       2.641
+insertion delay, hclk           1.110       0.974       0.972       0.908
+link reset clear paths, setup   +4.066      +3.824      +2.745      +2.516
+==============================  ==========  ==========  ==========  ==========
+
+All in ns. The electrical checks and, for final_eco1, the frozen check
+(no cell added, moved or resized) passed. The change took 48 logic spares,
+two spare buffers for nets at the fanout limit and three spare flops, and
+routed 161 nets again; its endpoints have +1.122 ns of setup at the slow
+corner in the change's stage.
+
+Tests
+-----
+
+Three bench runs were added from the specification: ``moved_base`` (the
+procedure of RR-1, and eight moves of 87k + j words while frames of three
+to six lines run), ``bus_reset_timing`` (``hresetn`` falling so that a sof
+comes at each codec edge from -1 to 4 of the reset, at two phases) and
+``config_in_flight`` (``hresetn`` falling while a write of CTRL is on its
+way to the codec, from 2 ns to past the 8 ``hclk`` cycles of the
+interface's bound). The scoreboard applies the configuration's reset at
+the third codec edge. All three fail on the RTL before the repairs
+(d7fd372), and each takes under 4 s::
+
+    ERROR fm: read and write of 0a0a6 accepted in the same cycle
+    ERROR fm: decoder frame showing frame 0 (frame_a, 4 lines, base 40960) read line 1 from frame 1
+    ERROR renderer: hresetn falling 0.3 cycles after a codec edge, sof at edge -1: rnd_ready 0 at edge 4 of the reset, 1 without it
+    ERROR renderer: 1 CTRL writes, hresetn at trial cycle 0.3, sof at edge 2: sof taken at edge 23 of the reset
+
+With ``config_data`` cleared by the register bank's reset again, as in
+da5ae59, ``bus_reset_timing`` passes and ``config_in_flight`` fails (a
+frame not shown that the rule starts). All 15 runs pass in the base, the
+final_eco1 and the grade144 copies.
