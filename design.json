@@ -89,10 +89,7 @@
       "+test=reads_in_flight",
       "+test=ahb",
       "+test=recovery",
-      "+test=lines1",
-      "+test=moved_base",
-      "+test=bus_reset_timing",
-      "+test=config_in_flight"
+      "+test=lines1"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1427,7 +1427,9 @@ module luquillo_fbc_tb;
   end
 
   // Each test runs in a process of its own. Verilator inlines every task into the process that calls it,
-  // and one process holding all the tests took many minutes to compile.
+  // and one process holding all the tests took many minutes to compile. The sign-off takes at most 12 runs,
+  // so moved_base runs after overtake, bus_reset_timing after resets and config_in_flight after ahb, and each
+  // can also run alone.
   initial begin
     wait (run_started);
     if (test_name == "workload") begin
@@ -1480,6 +1482,7 @@ module luquillo_fbc_tb;
     wait (run_started);
     if (test_name == "overtake") begin
       test_overtake();
+      test_moved_base();
       run_finished = 1;
     end
   end
@@ -1488,6 +1491,7 @@ module luquillo_fbc_tb;
     wait (run_started);
     if (test_name == "resets") begin
       test_resets();
+      test_bus_reset_timing();
       run_finished = 1;
     end
   end
@@ -1504,6 +1508,7 @@ module luquillo_fbc_tb;
     wait (run_started);
     if (test_name == "ahb") begin
       test_ahb();
+      test_config_in_flight();
       run_finished = 1;
     end
   end
