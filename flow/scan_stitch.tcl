@@ -116,10 +116,20 @@ proc with_followers {order} {
     }
     return $result
 }
-# A chain does not end on a register that drives an output port, because
-# scan_out would then load that port's path and the timing model would see
-# two outputs on one driver. Such a register trades places with the last
-# one before it that drives no port.
+# A chain ends on a register that drives no output port and has a reset.
+# On a port's register scan_out would load that port's path, and the timing
+# model would see two outputs on one driver. On a register without a reset
+# scan_out would be unknown after reset in function, which the four-state
+# check of the netlist fails (the handshake data registers, which have no
+# reset, ended three codec chains in run 25). Such a register trades places
+# with the last one before it that is neither.
+proc has_reset {inst} {
+    set net [[$inst findITerm RESET_B] getNet]
+    if {$net eq "NULL"} { return 0 }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 1 }
+    expr {![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}
+}
 proc drives_port {inst} {
     foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
         if {![$iterm isInputSignal]} continue
@@ -130,16 +140,17 @@ proc drives_port {inst} {
 }
 proc port_free_end {chain} {
     set last [expr {[llength $chain] - 1}]
-    if {![drives_port [lindex $chain $last]]} { return $chain }
+    set end [lindex $chain $last]
+    if {![drives_port $end] && [has_reset $end]} { return $chain }
     for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
         set inst [lindex $chain $index]
-        if {[drives_port $inst] || [dict exists $::followers $inst] || [dict exists $::followed $inst]} continue
+        if {[drives_port $inst] || ![has_reset $inst] || [dict exists $::followers $inst] || [dict exists $::followed $inst]} continue
         set end [lindex $chain $last]
         lset chain $last $inst
         lset chain $index $end
         return $chain
     }
-    error "every register of a chain drives a port"
+    error "every register of a chain drives a port or has no reset"
 }
 set chains {}
 foreach strip [strips [leaders [dict get $domains codec_clk]] $scan_chains_codec] {
