@@ -53,7 +53,7 @@ diff -ruN a/model/test_model.py b/model/test_model.py
 diff -ruN a/rtl/fbc_ahb_regs.sv b/rtl/fbc_ahb_regs.sv
 --- a/rtl/fbc_ahb_regs.sv
 +++ b/rtl/fbc_ahb_regs.sv
-@@ -45,7 +45,7 @@
+@@ -46,7 +46,7 @@
    localparam logic [9:0] ADDR_DROP_COUNT = 10'h009;
    localparam logic [9:0] ADDR_ID         = 10'h00A;
  
@@ -62,7 +62,7 @@ diff -ruN a/rtl/fbc_ahb_regs.sv b/rtl/fbc_ahb_regs.sv
    localparam logic [11:0] MAX_LINES = 12'd2500;
  
    // Every access completes at once with an OKAY response.
-@@ -73,7 +73,7 @@
+@@ -74,7 +74,7 @@
    logic        ctrl_enable;
    logic [11:0] line_count;
    logic [17:0] fm_base;
@@ -71,7 +71,7 @@ diff -ruN a/rtl/fbc_ahb_regs.sv b/rtl/fbc_ahb_regs.sv
    logic        config_write;
  
    assign config_write = phase_write && (phase_address == ADDR_CTRL || phase_address == ADDR_LINE_COUNT || phase_address == ADDR_FM_BASE);
-@@ -95,7 +95,7 @@
+@@ -96,7 +96,7 @@
          fm_base <= hwdata[17:0];
        end
        if (phase_address == ADDR_IRQ_ENABLE) begin
@@ -80,7 +80,7 @@ diff -ruN a/rtl/fbc_ahb_regs.sv b/rtl/fbc_ahb_regs.sv
        end
      end
    end
-@@ -149,6 +149,7 @@
+@@ -160,6 +160,7 @@
    logic        snapshot_valid;
    logic        snapshot_compare;
    logic        snapshot_fresh;
@@ -88,7 +88,7 @@ diff -ruN a/rtl/fbc_ahb_regs.sv b/rtl/fbc_ahb_regs.sv
  
    assign status_live = {sof_errors, drop_count, wait_count, dec_frames, enc_frames, region_valid, dec_active, enc_active};
  
-@@ -186,6 +187,19 @@
+@@ -197,6 +198,19 @@
      end
    end
  
@@ -108,7 +108,7 @@ diff -ruN a/rtl/fbc_ahb_regs.sv b/rtl/fbc_ahb_regs.sv
    // SNAPSHOT FIELDS
    logic [2:0]  status_flags;
    logic [15:0] enc_frames_seen;
-@@ -202,14 +216,15 @@
+@@ -213,14 +227,15 @@
    assign sof_errors_seen = snapshot[70:67];
  
    // INTERRUPTS
@@ -128,7 +128,7 @@ diff -ruN a/rtl/fbc_ahb_regs.sv b/rtl/fbc_ahb_regs.sv
  
    always_ff @(posedge hclk or negedge hresetn) begin
      if (!hresetn) begin
-@@ -231,8 +246,8 @@
+@@ -242,8 +257,8 @@
        ADDR_CTRL:       hrdata = {31'd0, ctrl_enable};
        ADDR_LINE_COUNT: hrdata = {20'd0, line_count};
        ADDR_FM_BASE:    hrdata = {14'd0, fm_base};
@@ -243,7 +243,7 @@ diff -ruN a/tb/luquillo_fbc_tb.sv b/tb/luquillo_fbc_tb.sv
        u_ahb.read(REG_ENC_FRAMES, enc_frames);
        if (enc_frames[15:0] != u_scoreboard.frames_ended[15:0])
          fail("registers", $sformatf("%s: ENC_FRAMES %0d, expected %0d", what, enc_frames[15:0],
-@@ -721,11 +721,11 @@
+@@ -720,11 +720,11 @@
      #1;
      codec_rst_n = 0;
      void'(u_ahb.push_reset(3));
@@ -257,7 +257,7 @@ diff -ruN a/tb/luquillo_fbc_tb.sv b/tb/luquillo_fbc_tb.sv
      void'(u_ahb.push_reset(3));
      u_ahb.read(REG_ID, data);
      if (data !== BLOCK_ID) fail("registers", $sformatf("read in the first cycle after hresetn gave %08h", data));
-@@ -829,7 +829,7 @@
+@@ -1182,7 +1182,7 @@
      foreach (steps[i]) begin
        if (steps[i].write) begin
          u_ahb.write(steps[i].addr, steps[i].data, steps[i].size);
@@ -266,7 +266,7 @@ diff -ruN a/tb/luquillo_fbc_tb.sv b/tb/luquillo_fbc_tb.sv
        end else begin
          reg_expect(steps[i].addr, steps[i].data, steps[i].what, steps[i].mask);
        end
-@@ -877,7 +877,7 @@
+@@ -1230,7 +1230,7 @@
      steps.push_back(write_step(REG_FM_BASE, 32'hFFFF_FFFF));
      steps.push_back(read_step(REG_FM_BASE, 32'h3_FFFF, "FM_BASE of all ones"));
      steps.push_back(write_step(REG_IRQ_ENABLE, 32'hFFFF_FFFF));
@@ -275,7 +275,7 @@ diff -ruN a/tb/luquillo_fbc_tb.sv b/tb/luquillo_fbc_tb.sv
      steps.push_back(write_step(REG_IRQ_ENABLE, 32'h0));
      steps.push_back(write_step(REG_IRQ_STATUS, 32'hFFFF_FFFF));
      steps.push_back(read_step(REG_IRQ_STATUS, 32'h0, "IRQ_STATUS written with ones"));
-@@ -944,14 +944,14 @@
+@@ -1297,14 +1297,14 @@
      wait_config("single write");
  
      // INTERRUPTS
@@ -292,7 +292,7 @@ diff -ruN a/tb/luquillo_fbc_tb.sv b/tb/luquillo_fbc_tb.sv
  
      steps.delete();
      steps.push_back(write_step(REG_IRQ_ENABLE, 32'h4));
-@@ -966,13 +966,13 @@
+@@ -1319,13 +1319,13 @@
      steps.push_back(read_step(REG_IRQ_STATUS, 32'h0, "DEC_FRAME_DONE cleared"));
      foreach (steps[i]) begin
        run_script('{steps[i]});
@@ -308,7 +308,7 @@ diff -ruN a/tb/luquillo_fbc_tb.sv b/tb/luquillo_fbc_tb.sv
      release_panel();
    endtask
  
-@@ -1042,6 +1042,241 @@
+@@ -1395,6 +1395,241 @@
      release_panel();
    endtask
  
@@ -550,14 +550,14 @@ diff -ruN a/tb/luquillo_fbc_tb.sv b/tb/luquillo_fbc_tb.sv
    // RUN
    bit run_started = 0;
    bit run_finished = 0;
-@@ -1151,6 +1386,7 @@
+@@ -1508,6 +1743,7 @@
      wait (run_started);
      if (test_name == "ahb") begin
        test_ahb();
 +      test_drop_event();
+       test_config_in_flight();
        run_finished = 1;
      end
-   end
 diff -ruN a/tests/proofs/drop_event.sby b/tests/proofs/drop_event.sby
 --- a/tests/proofs/drop_event.sby
 +++ b/tests/proofs/drop_event.sby
@@ -681,7 +681,7 @@ diff -ruN a/tests/proofs/run.sh b/tests/proofs/run.sh
 diff -ruN a/tests/unit/infra/fbc_ahb_regs_tb.sv b/tests/unit/infra/fbc_ahb_regs_tb.sv
 --- a/tests/unit/infra/fbc_ahb_regs_tb.sv
 +++ b/tests/unit/infra/fbc_ahb_regs_tb.sv
-@@ -158,11 +158,255 @@
+@@ -166,11 +166,255 @@
  
    // WATCHDOG
    initial begin
@@ -938,7 +938,7 @@ diff -ruN a/tests/unit/infra/fbc_ahb_regs_tb.sv b/tests/unit/infra/fbc_ahb_regs_
    // SEQUENCE
    initial begin
      logic [31:0] data;
-@@ -184,8 +428,8 @@
+@@ -192,8 +436,8 @@
      hsel = 1'b0;
      htrans = 2'b00;
      hwrite = 1'b0;
@@ -949,7 +949,7 @@ diff -ruN a/tests/unit/infra/fbc_ahb_regs_tb.sv b/tests/unit/infra/fbc_ahb_regs_
  
      // RESET VALUES
      expect_read(12'h000, 32'h0, "CTRL reset");
-@@ -196,7 +440,7 @@
+@@ -204,7 +448,7 @@
      expect_read(12'h01C, 32'h0, "DEC_FRAMES reset");
      expect_read(12'h020, 32'h0, "WAIT_COUNT reset");
      expect_read(12'h024, 32'h0, "DROP_COUNT reset");
@@ -958,7 +958,7 @@ diff -ruN a/tests/unit/infra/fbc_ahb_regs_tb.sv b/tests/unit/infra/fbc_ahb_regs_
      expect_read(12'h02C, 32'h0, "unmapped");
      expect_read(12'hFFC, 32'h0, "unmapped top");
      wait_config();
-@@ -229,7 +473,7 @@
+@@ -237,7 +481,7 @@
      bus_write(12'h02C, 32'hFFFF_FFFF);
      expect_read(12'h02C, 32'h0, "unmapped after write");
      bus_write(12'h028, 32'h0);
@@ -967,7 +967,7 @@ diff -ruN a/tests/unit/infra/fbc_ahb_regs_tb.sv b/tests/unit/infra/fbc_ahb_regs_
      wait_config();
      expect_config(1'b1, 12'd1, 18'h3_2345, "line count 1");
  
-@@ -243,7 +487,13 @@
+@@ -251,7 +495,13 @@
      expect_read(12'h014, 32'h5, "STATUS");
      expect_read(12'h020, 32'd7, "WAIT_COUNT");
      expect_read(12'h024, 32'd9, "DROP_COUNT");
@@ -982,7 +982,7 @@ diff -ruN a/tests/unit/infra/fbc_ahb_regs_tb.sv b/tests/unit/infra/fbc_ahb_regs_
  
      // INTERRUPTS
      bus_write(12'h010, 32'h7);
-@@ -315,7 +565,7 @@
+@@ -323,7 +573,7 @@
      release dut.phase_write;
      release dut.phase_address;
      expect_read(12'h00C, 32'h1, "event meeting a clear");
@@ -991,7 +991,7 @@ diff -ruN a/tests/unit/infra/fbc_ahb_regs_tb.sv b/tests/unit/infra/fbc_ahb_regs_
  
      // CODEC RESET ALONE
      // The codec takes its defaults, the registers survive, and the whole
-@@ -345,8 +595,9 @@
+@@ -353,8 +603,9 @@
      enc_frames = 16'd5;
      dec_frames = 16'd4;
      sof_errors = 4'd3;
@@ -1002,7 +1002,7 @@ diff -ruN a/tests/unit/infra/fbc_ahb_regs_tb.sv b/tests/unit/infra/fbc_ahb_regs_
      @(posedge hclk);
      #2;
      hresetn = 1'b0;
-@@ -376,6 +627,8 @@
+@@ -384,6 +635,8 @@
      expect_read(12'h018, 32'd5, "ENC_FRAMES after bank reset");
      expect_read(12'h00C, 32'h0, "IRQ_STATUS after bank reset");
  
