@@ -286,11 +286,23 @@ module xcheck_net_tb;
     check_gates = 1;
   endfunction
 
+  // codec_rst_n reaches the register bank's end of the crossings through a
+  // synchronizer, which clears it just after the second hclk edge that
+  // follows the fall (interface, Resets). The outputs are checked from the
+  // later of that edge and the middle of the reset.
   task automatic codec_reset(bit check);
+    realtime fall;
+    fall = $realtime;
     if (!skip_codec) codec_rst_n = 0;
-    #30;
+    fork
+      #30;
+      begin
+        repeat (2) @(posedge hclk);
+        #1;
+      end
+    join
     check_ports = check;
-    #30;
+    #(60.0 - ($realtime - fall));
     codec_rst_n = 1;
     if (check) released();
   endtask
