@@ -457,13 +457,15 @@ check-handoff:
 
 # RELEASED LAYOUTS
 # The routed DEF of each released revision, by the first eight digits of its
-# SHA-256, as release 1.2 built them. A change of the flow, the tools'
-# scripts or the constraints must leave all three as they are, so this
+# SHA-256, as release 1.4 built them. A change of the flow, the tools'
+# scripts or the constraints must leave all four as they are, so this
 # target builds them in one checkout and compares.
-RELEASED_LAYOUTS := luquillo_fbc:dc9dc746 luquillo_fbc_final:8c651b1b luquillo_fbc_final_eco1:4c9dcbec
+RELEASED_LAYOUTS := luquillo_fbc:f4804e62 luquillo_fbc_final:91844015 luquillo_fbc_final_eco1:239c5422 \
+    luquillo_fbc_grade144:0d2ea560
 .PHONY: check-released
 check-released:
 	$(MAKE) REVISION=final_eco1 route
+	$(MAKE) REVISION=grade144 route
 	status=0; \
 	for entry in $(RELEASED_LAYOUTS); do \
 	    folder=$${entry%%:*}; expected=$${entry##*:}; \

@@ -79,7 +79,9 @@ Layouts
 
 Each revision at 1fafa53, timed with ``signoff run ... --only
 parasitics,slack,electrical`` (final_eco1 with ``frozen`` too), and our
-own checks on the sign-off's slow parasitics:
+own checks on the sign-off's slow parasitics. These are the layouts
+before the scan chains' ends were moved (27eedc0), which the whole runs
+below rebuilt:
 
 ==============================  ==========  ==========  ==========  ==========
 figure                          base        final       final_eco1  grade144
@@ -120,3 +122,30 @@ With ``config_data`` cleared by the register bank's reset again, as in
 da5ae59, ``bus_reset_timing`` passes and ``config_in_flight`` fails (a
 frame not shown that the rule starts). All 15 runs pass in the base, the
 final_eco1 and the grade144 copies.
+
+Two more faults of the new layouts showed in CI at e5b78a5 and 93dcfe2 and
+were mended before or beside the whole runs:
+
+* The sign-off's design check allows at most 12 bench runs, and the three
+  new tests made 15. They now run after ``overtake``, ``resets`` and
+  ``ahb`` in the same process (fab49e6).
+* The handshake data registers, which have no reset, ended three codec
+  scan chains, and the four-state check of the placed netlist found
+  ``scan_out[4]`` to ``[6]`` unknown after each reset. A chain now ends on
+  a register with a reset (27eedc0). The same check then found
+  ``scan_out[7]`` unknown in its codec scenario until the second ``hclk``
+  edge after ``codec_rst_n`` fell, because that scenario has never reset
+  the codec domain before and the register bank's end of the crossings is
+  now cleared at that edge. The check now starts there for the codec
+  reset (b14a7ab), and passes on the placed and routed netlists of the
+  whole runs.
+
+Whole sign-off
+--------------
+
+``make signoff REVISION=... SIGNOFF_ARGS="--record -j 8"`` from clean
+clones, all four side by side: the base (run 26) and the final revision
+(run 27) at 27eedc0, final_eco1 (run 28) and grade144 (run 29) at 93dcfe2,
+which differs from 27eedc0 only in final_eco1's patch. Routed DEF
+checksums: base f4804e62, final 91844015, final_eco1 239c5422, grade144
+0d2ea560.

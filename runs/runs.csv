@@ -49,3 +49,4 @@ run,netlist_cells,stage_reached,wns_ns,tns_ns,hold_ns,overflow_tracks,router_mar
 23r,57278,gds,0.074,0.000,0.051,2,0,1696261,sign-off release run,"SIGNOFF FAIL at 3d233af, grade144: 31 checks passed, record 16/16; faults 17/18 on the open hand-off timing item"
 24,57278,gds,0.074,0.000,0.051,2,0,1696261,sign-off whole run,"SIGNOFF PASS at 2c7d421, grade144: 31 checks passed, faults 18/18; the hand-off model and its check read gates as the sign-off's timer does, 0 misses at each corner; same layout and figures as run 23"
 24r,57278,gds,0.074,0.000,0.051,2,0,1696261,sign-off release run,"SIGNOFF PASS at 2c7d421, grade144: 32 checks passed, record 16/16, faults 18/18"
+25,,gds,0.045,0.000,0.040,0,0,,"sign-off parasitics slack electrical (frozen for final_eco1)","RTL repairs RR-1 to RR-3 in every revision, layouts at 1fafa53: setup +0.161 / +0.478 / +0.477 / +0.045 (base / final / final_eco1 / grade144), hold at least +0.040; clock slew at most 0.219 ns; the crossing check fails before the repairs and passes after"
