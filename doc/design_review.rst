@@ -18,8 +18,9 @@ revision and final_eco1 from clean clones. SG-1 to SG-5 come from a reading
 of the speed grade job (grade144 at 161.28 MHz), and SV-1 to SV-5 from the
 review of its plan. Runs 20 to 22 size and close the grade's layout, and
 runs 23 and 24 are its whole sign-off. RR-1 to RR-3 come from a reading of
-the RTL that every revision shares, after release 1.3, and run 25 lays out
-and signs off all four revisions with their repairs.
+the RTL that every revision shares, after release 1.3. Run 25 lays out all
+four revisions with their repairs, and runs 26 to 29 are their whole
+sign-off.
 
 .. list-table::
    :header-rows: 1

@@ -331,17 +331,18 @@ controller's clock match is the released one. Software cannot tell the
 grade from final_eco1 by ID, since their function is the same; the chip
 knows which grade it carries.
 
-The grade's timing models agree with flat timing of its routed netlist at
-every corner within 6.5 ps (run 24; runs/run20_speed_grade.rst).
+The timing models of grade144's release 1.3 layout agreed with flat timing
+of its routed netlist at every corner within 6.5 ps (run 24;
+runs/run20_speed_grade.rst).
 
 Clock arrival
 ~~~~~~~~~~~~~
 
 The port budgets count from the mean clock arrival at our registers, and
 the frame-memory controller must match the ``codec_clk`` figure. The
-release 1.2 hand-off sets give these means at the register clock pins (the
+release 1.4 hand-off sets give these means at the register clock pins (the
 SRAM clock pins and the spare flops behind closed gates left out), from the
-hand-off checks of the final revision (run 18) and of final_eco1 (run 19)
+hand-off checks of the final revision (run 27) and of final_eco1 (run 28)
 (``make check-handoff-clock``), one set and corner a session. Each
 revision's mean is held within 50 ps of the base's at the slow corner; the
 other corners are reported.
@@ -349,21 +350,20 @@ other corners are reported.
 =================  =========  =====================  =====================
 corner             base       final                  final_eco1
 =================  =========  =====================  =====================
-slow_1p08V_125C    2.430 ns   2.426 ns (-0.005 ns)   2.427 ns (-0.003 ns)
-typ_1p20V_25C      1.576 ns   1.576 ns (-0.000 ns)   1.577 ns (+0.001 ns)
-fast_1p32V_m40C    1.088 ns   1.089 ns (+0.000 ns)   1.089 ns (+0.001 ns)
+slow_1p08V_125C    2.433 ns   2.397 ns (-0.036 ns)   2.398 ns (-0.035 ns)
+typ_1p20V_25C      1.579 ns   1.558 ns (-0.021 ns)   1.558 ns (-0.021 ns)
+fast_1p32V_m40C    1.092 ns   1.077 ns (-0.015 ns)   1.077 ns (-0.015 ns)
 =================  =========  =====================  =====================
 
-The hand-off SDC states in its head the mean that its port delays were
-moved to, with the driving cell of the constraints at the clock pin (base
-2.314, 1.501 and 1.036 ns; final 2.310, 1.500 and 1.037 ns; final_eco1
-2.311, 1.501 and 1.037 ns at the slow, typical and fast corners). It writes
-each budget as the budget plus that mean (inputs) or less it (outputs), for
-example 4.84 + 2.314 = 7.154 ns on ``fm_rd_data`` at the slow corner of the
-base revision. The sign-off's own figure at the slow corner, with its
-maximum RC, is 2.362 ns for the base, 2.359 ns for the final
-revision and 2.360 ns for final_eco1. Release 1.1's means were 2.464 ns
-(base) and 2.444 ns (final) at the slow corner.
+The hand-off SDC states in its head the mean that its port
+delays were moved to, with the driving cell of the constraints at the
+clock pin (base 2.316, 1.504 and 1.040 ns; final 2.283, 1.483 and
+1.025 ns at the slow, typical and fast corners). It writes each budget as
+the budget plus that mean (inputs) or less it (outputs), for example
+4.84 + 2.316 = 7.156 ns on ``fm_rd_data`` at the slow corner of the base
+revision. The release 1.2 and 1.3 sets gave 2.430 ns for the base and
+2.426 ns for the final revision at the slow corner, so a chip that matched
+its frame-memory controller to those releases must match it again.
 
 Using the timing model
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -412,7 +412,8 @@ mean ``codec_clk`` arrival at each corner (table above) and fails where
 they differ by over 50 ps at the slow corner or a port register of either
 lies over 0.3 ns off its own revision's mean.
 
-In runs 17 to 19 every check of the set passes at every corner for all
-three revisions, and in run 24 for grade144. The outline, pins and pin
+In runs 26 to 28 every check of the set passes at every corner for the
+base, the final revision and final_eco1 (in runs 17 to 19 for their
+release 1.2 layouts, and in run 24 for grade144's release 1.3 layout). The outline, pins and pin
 table of the final revision equal the base's, and those of final_eco1 and
 grade144 the final's.

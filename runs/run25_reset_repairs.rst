@@ -149,3 +149,47 @@ clones, all four side by side: the base (run 26) and the final revision
 which differs from 27eedc0 only in final_eco1's patch. Routed DEF
 checksums: base f4804e62, final 91844015, final_eco1 239c5422, grade144
 0d2ea560.
+
+The verdicts::
+
+    SIGNOFF FAIL luquillo_fbc-base (not signed off): 28 passed; failed: drc, faults
+    SIGNOFF FAIL luquillo_fbc-final (not signed off): 29 passed; failed: drc, faults
+    SIGNOFF FAIL luquillo_fbc-final_eco1 (not signed off): 30 passed; failed: faults
+    SIGNOFF FAIL luquillo_fbc-grade144 (not signed off): 30 passed; failed: faults
+
+    ERROR drc          2 of 3 items passed, 12104 s
+            error run: klayout had not finished after 180 minutes (patience = 3 triples every time-out)
+    ERROR faults       17 of 18 items passed, 595 s
+            error gate_enable_unreset: the command fails without the fault: 4 passed, 1 failed
+
+* DRC: runs 28 and 29 passed with the kit's extra rules. In runs 26 and 27
+  the GDS matched the database, the main rules and five of the six extra
+  rule files gave 0 markers, and extra0.drc was stopped by the sign-off's
+  time-out. With four whole runs and a CI run on 15 cores it had taken
+  about 2 h of CPU in 3 h; alone, the whole DRC of a revision took 1 h 59
+  min in run 24. The two items stand in signoff/pending.
+* Faults: ``gate_enable_unreset``'s clean run is the four-state check of
+  the routed netlist at the run's commit, which failed in its codec
+  scenario on ``scan_out[7]`` (see above, fixed in b14a7ab). Run 27 also
+  lost ``scan_inputs_swapped`` and ``scan_clock_mixed``, whose copies ran
+  out of disk space. ``signoff run ... --only faults`` at b14a7ab on the
+  same builds: base 18 of 18, final 19 of 19 (a second run; the first lost
+  ``handoff_clock_late``'s build with no output), final_eco1 19 of 19,
+  grade144 19 of 19.
+* Our own checks passed on every layout but the four-state check of the
+  routed netlist of those commits; the check of b14a7ab passes on all four
+  routed netlists. The hand-off checks passed at every corner (model arcs
+  0 misses), the final revision's clock match against the base is -0.036,
+  -0.021 and -0.015 ns at the slow, typical and fast corners, the register
+  check found 0 missing, every scan chain shifted, and the trial change on
+  a codec spare met setup and hold.
+
+==============================  ==========  ==========  ==========  ==========
+figure                          base 26     final 27    eco1 28     grade 29
+==============================  ==========  ==========  ==========  ==========
+power on the workload, mW       79.74       80.25       80.26       96.02
+setup slack, func, slow, ns     +0.393      +0.211      +0.211      +0.042
+hold slack, fast, ns            +0.059      +0.062      +0.062      +0.088
+static IR drop, % of VDD        0.126       0.113       0.113       0.134
+cells at synthesis              53,837      56,389      56,367      56,950
+==============================  ==========  ==========  ==========  ==========

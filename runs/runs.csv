@@ -50,3 +50,7 @@ run,netlist_cells,stage_reached,wns_ns,tns_ns,hold_ns,overflow_tracks,router_mar
 24,57278,gds,0.074,0.000,0.051,2,0,1696261,sign-off whole run,"SIGNOFF PASS at 2c7d421, grade144: 31 checks passed, faults 18/18; the hand-off model and its check read gates as the sign-off's timer does, 0 misses at each corner; same layout and figures as run 23"
 24r,57278,gds,0.074,0.000,0.051,2,0,1696261,sign-off release run,"SIGNOFF PASS at 2c7d421, grade144: 32 checks passed, record 16/16, faults 18/18"
 25,,gds,0.045,0.000,0.040,0,0,,"sign-off parasitics slack electrical (frozen for final_eco1)","RTL repairs RR-1 to RR-3 in every revision, layouts at 1fafa53: setup +0.161 / +0.478 / +0.477 / +0.045 (base / final / final_eco1 / grade144), hold at least +0.040; clock slew at most 0.219 ns; the crossing check fails before the repairs and passes after"
+26,53837,gds,0.393,0.000,0.059,0,0,,sign-off whole run,"SIGNOFF FAIL at 27eedc0, base: ERROR drc (extra0.drc cut by the 180-minute time-out with four runs side by side; main rules and the other extra rule files 0 markers), faults 17/18 (gate_enable_unreset: its clean run is the four-state netlist check of the commit, which failed in its codec scenario); 28 passed; faults alone at b14a7ab 18/18; power 79.74 mW"
+27,56389,gds,0.211,0.000,0.062,0,0,,sign-off whole run,"SIGNOFF FAIL at 27eedc0, final: ERROR drc (extra0.drc time-out as run 26), faults 16/19 (gate_enable_unreset as run 26; two scan faults out of disk space); 29 passed; faults alone at b14a7ab 19/19; power 80.25 mW"
+28,56367,gds,0.211,0.000,0.062,0,0,,sign-off whole run,"SIGNOFF FAIL at 93dcfe2, final_eco1: faults 18/19 (gate_enable_unreset as run 26); 30 passed, DRC with the extra rules and LVS among them, frozen passed; faults alone at b14a7ab 19/19; power 80.26 mW"
+29,56950,gds,0.042,0.000,0.088,0,0,,sign-off whole run,"SIGNOFF FAIL at 93dcfe2, grade144: faults 18/19 (gate_enable_unreset as run 26); 30 passed, DRC with the extra rules and LVS among them; faults alone at b14a7ab 19/19; power 96.02 mW"
