@@ -326,8 +326,9 @@ return reads within 16 codec cycles (99.2 ns at 161.28 MHz). The line time
 of 448 cycles rests on that latency in cycles, and a controller whose
 latency is a fixed time of about 119 ns would take 20 cycles and lengthen
 lines in bursts of noisy groups. The mean ``codec_clk`` arrival is matched
-to the base's within 50 ps at the slow corner (Clock arrival), so the
-controller's clock match is the released one. Software cannot tell the
+to the base's within 50 ps at the slow corner (Clock arrival; 2.415 ns,
+-0.018 ns, in run 29), so the controller's clock match is the released
+one. Software cannot tell the
 grade from final_eco1 by ID, since their function is the same; the chip
 knows which grade it carries.
 

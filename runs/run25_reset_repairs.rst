@@ -179,10 +179,12 @@ The verdicts::
 * Our own checks passed on every layout but the four-state check of the
   routed netlist of those commits; the check of b14a7ab passes on all four
   routed netlists. The hand-off checks passed at every corner (model arcs
-  0 misses), the final revision's clock match against the base is -0.036,
-  -0.021 and -0.015 ns at the slow, typical and fast corners, the register
-  check found 0 missing, every scan chain shifted, and the trial change on
-  a codec spare met setup and hold.
+  0 misses), the clock match against the base at the slow corner is
+  -0.036 ns for the final revision, -0.035 ns for final_eco1 and
+  -0.018 ns for grade144, the register check found 0 missing, every scan
+  chain shifted, and the trial change on a codec spare met setup and hold
+  (hold +0.185 ns in the final revision and +0.226 ns in grade144 at the
+  fast corner).
 
 ==============================  ==========  ==========  ==========  ==========
 figure                          base 26     final 27    eco1 28     grade 29
