@@ -1,6 +1,9 @@
 include = ["signoff/luquillo_fbc.limits.toml", "signoff/luquillo_fbc.power.toml", "signoff/luquillo_fbc.$revision.toml"]
 name = "luquillo_fbc-$revision"
 design = "$design"
+# Each tool's time-out doubled: the kit's extra rules of extra0.drc run on
+# one core, and took 168 minutes of the 180 allowed on a loaded machine.
+patience = 2
 
 # The final revision: -D revision=final -D build=build/luquillo_fbc_final
 # -D design=build/final/src.json, as make sets them.

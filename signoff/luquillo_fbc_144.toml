@@ -1,6 +1,9 @@
 include = ["signoff/luquillo_fbc_144.limits.toml", "signoff/luquillo_fbc.power.toml"]
 name = "luquillo_fbc-grade144"
 design = "$design"
+# Each tool's time-out doubled: the kit's extra rules of extra0.drc run on
+# one core, and took 168 minutes of the 180 allowed on a loaded machine.
+patience = 2
 
 # The speed grade at 161.28 MHz, as make sets its variables.
 [vars]
