@@ -19,8 +19,9 @@ of the speed grade job (grade144 at 161.28 MHz), and SV-1 to SV-5 from the
 review of its plan. Runs 20 to 22 size and close the grade's layout, and
 runs 23 and 24 are its whole sign-off. RR-1 to RR-3 come from a reading of
 the RTL that every revision shares, after release 1.3. Run 25 lays out all
-four revisions with their repairs, and runs 26 to 29 are their whole
-sign-off.
+four revisions with their repairs, runs 28 to 31 are their whole sign-off
+(runs 26 and 27 built the base and final layouts first), and 28r to 31r
+their release runs.
 
 .. list-table::
    :header-rows: 1

@@ -195,3 +195,65 @@ hold slack, fast, ns            +0.059      +0.062      +0.062      +0.088
 static IR drop, % of VDD        0.126       0.113       0.113       0.134
 cells at synthesis              53,837      56,389      56,367      56,950
 ==============================  ==========  ==========  ==========  ==========
+
+Runs 30 and 31: the base and the final revision again
+------------------------------------------------------
+
+With the two DRC items removed from signoff/pending (5b55b1c), ``make
+signoff REVISION=... SIGNOFF_ARGS="--record -j 8"`` ran from clean clones
+of 5b55b1c for the base (run 30) and the final revision (run 31), two side
+by side; the release runs 28r and 29r ran beside them for their first
+110 minutes, and the release runs 30r and 31r for their last 40. Both rebuilt the routed layouts of runs 26 and 27 (DEF
+f4804e62 and 91844015), and the record check found the figures of
+runs/signoff.csv unchanged. The verdicts::
+
+    PASS  drc          3 of 3 items passed, 9031 s
+    PASS  faults       18 of 18 items passed, 848 s
+    SIGNOFF PASS luquillo_fbc-base: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+    PASS  drc          3 of 3 items passed, 9538 s
+    PASS  faults       19 of 19 items passed, 663 s
+    SIGNOFF PASS luquillo_fbc-final: 31 passed; not applicable: rebuilt, levels, record
+
+* DRC with the kit's extra rules passed, with 0 markers in every deck.
+  extra0.drc runs on one core and took most of the DRC check: 150 and 159
+  of the 180 minutes that the sign-off then allowed. The sign-off's
+  configurations now set ``patience = 2`` (99435a7), which doubles every
+  tool's time-out.
+* Our own checks passed in both: the layout and clock slew checks (worst
+  0.208 and 0.197 ns at the slow corner), eight scan chains, the register
+  check (0 missing), the hand-off checks at every corner (1,985 model arcs,
+  0 misses), the clock match of the final revision (-0.036 ns against the
+  base's 2.433 ns at the slow corner), both four-state reset checks (3 and
+  5 passed), and the final revision's trial change on
+  ``spare_south_0_flop_0`` (hold +0.185 ns at the fast corner).
+* The figures equal those of runs 26 and 27 (table above).
+
+Release runs
+------------
+
+``make signoff REVISION=... SIGNOFF_ARGS="--release -j 6"``, which runs
+the sign-off's release run and then our own checks, on the routed layouts
+of runs 28 and 29 at 5b55b1c (28r for final_eco1, 29r for grade144), and
+on the layouts rebuilt from clean clones of 99435a7 for the base (30r) and
+the final revision (31r), with the DEF checksums of runs 30 and 31.
+99435a7 differs from 5b55b1c only in the sign-off's time-out. Release runs
+leave out the kit's extra DRC rules, which runs 28 to 31 ran clean on the
+same GDS files::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS luquillo_fbc-final_eco1: 32 passed; not applicable: rebuilt, levels
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS luquillo_fbc-grade144: 32 passed; not applicable: rebuilt, levels
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS luquillo_fbc-base: 31 passed; not applicable: frozen, rebuilt, levels
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS luquillo_fbc-final: 32 passed; not applicable: rebuilt, levels
+
+The faults check caught 19 of 19 in 28r, 29r and 31r, and 18 of 18 in
+30r. Our own checks passed after each: the clock match -0.036 ns (final),
+-0.035 ns (final_eco1) and -0.018 ns (grade144), the trial change with
+hold +0.185 ns (final, ``spare_south_0_flop_0``) and +0.226 ns (grade144,
+``spare_south_0_flop_1``) at the fast corner, 0 registers missing, both
+four-state reset checks, and every hand-off arc within its flat figure
+with 0 misses.

@@ -54,3 +54,9 @@ run,netlist_cells,stage_reached,wns_ns,tns_ns,hold_ns,overflow_tracks,router_mar
 27,56389,gds,0.211,0.000,0.062,0,0,,sign-off whole run,"SIGNOFF FAIL at 27eedc0, final: ERROR drc (extra0.drc time-out as run 26), faults 16/19 (gate_enable_unreset as run 26; two scan faults out of disk space); 29 passed; faults alone at b14a7ab 19/19; power 80.25 mW"
 28,56367,gds,0.211,0.000,0.062,0,0,,sign-off whole run,"SIGNOFF FAIL at 93dcfe2, final_eco1: faults 18/19 (gate_enable_unreset as run 26); 30 passed, DRC with the extra rules and LVS among them, frozen passed; faults alone at b14a7ab 19/19; power 80.26 mW"
 29,56950,gds,0.042,0.000,0.088,0,0,,sign-off whole run,"SIGNOFF FAIL at 93dcfe2, grade144: faults 18/19 (gate_enable_unreset as run 26); 30 passed, DRC with the extra rules and LVS among them; faults alone at b14a7ab 19/19; power 96.02 mW"
+28r,56367,gds,0.211,0.000,0.062,0,0,,sign-off release run,"SIGNOFF PASS at 5b55b1c, final_eco1: 32 checks passed, record 16/16, faults 19/19; own checks passed"
+29r,56950,gds,0.042,0.000,0.088,0,0,,sign-off release run,"SIGNOFF PASS at 5b55b1c, grade144: 32 checks passed, record 16/16, faults 19/19; own checks passed"
+30,53837,gds,0.393,0.000,0.059,0,0,,sign-off whole run,"SIGNOFF PASS at 5b55b1c, base: 30 checks passed, DRC with the extra rules (9031 s) and LVS among them, faults 18/18; same layout as run 26 (DEF f4804e62); own checks passed; power 79.74 mW"
+31,56389,gds,0.211,0.000,0.062,0,0,,sign-off whole run,"SIGNOFF PASS at 5b55b1c, final: 31 checks passed, DRC with the extra rules (9538 s) and LVS among them, faults 19/19; same layout as run 27 (DEF 91844015); own checks passed; power 80.25 mW"
+30r,53837,gds,0.393,0.000,0.059,0,0,,sign-off release run,"SIGNOFF PASS at 99435a7, base: 31 checks passed, record 16/16, faults 18/18; layout rebuilt with run 30's DEF checksum; own checks passed"
+31r,56389,gds,0.211,0.000,0.062,0,0,,sign-off release run,"SIGNOFF PASS at 99435a7, final: 32 checks passed, record 16/16, faults 19/19; layout rebuilt with run 31's DEF checksum; own checks passed"
